@@ -1,0 +1,45 @@
+TOP     := viterbo_spe
+RTL     := $(sort $(wildcard rtl/*.v))
+BUILD   := build
+PDK     := /opt/pdk/ihp-sg13g2/libs.ref
+CONFIG  := signoff/$(TOP).toml
+JOBS    ?= 8
+
+.PHONY: all help bench mutants early signoff ci clean
+
+all: place
+
+help:
+	@echo "synth       synthesis netlist and cell count"
+	@echo "floorplan   floorplan, pins, power grid, scan flops"
+	@echo "place       placement through detailed placement"
+	@echo "ci-flow     the CI flow through global placement"
+	@echo "eq          equivalence of the CI flow's netlist with the RTL"
+	@echo "bench       sign-off of lock, design and bench"
+	@echo "early       early constraint check on the CI placement"
+	@echo "model       protocol models and reference model test"
+	@echo "ci          everything CI runs"
+	@echo "signoff     the full sign-off run"
+
+include $(sort $(wildcard tools/*.mk))
+include $(wildcard model/model.mk)
+
+# SIGN-OFF GROUPS
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+early: ci-flow
+	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
+
+signoff: place
+	signoff run $(CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/*
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Each step runs even when an earlier one failed, so one run shows every miss.
+set -uo pipefail
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# TOOLS PRESENT
+for tool in signoff verilator yosys openroad python3; do
+  step "tool-$tool" command -v "$tool"
+done
+step tools make -s tools-present
+
+# FUNCTION
+step model make model-test
+step bench make bench
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make ci-flow
+step floorplan make check-floorplan
+step floorplan-bad-input make check-floorplan-fails
+step equivalence make eq
+step early make early
+
+if [ -n "$failures" ]; then
+  echo "failed steps:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
