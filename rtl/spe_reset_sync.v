@@ -19,7 +19,13 @@ module spe_reset_sync (
     end
   end
 
-  // Scan drives the reset straight from the pin, so the chain can control it
-  assign rst_n_sync = test_mode ? rst_n : stage_last;
+  // Scan drives the reset straight from the pin. A mux cell is instantiated so that synthesis
+  // cannot build the bypass from gates that glitch when test_mode is static.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage_last),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
