@@ -99,7 +99,13 @@ module spe_cmd_front (
   assign head_degraded = buffer_head[58];
   assign head_failed = buffer_head[62:59];
   assign head_table_index = (head_space == 2'd0) & (head_index[7:6] == 2'd0);
-  assign head_geometry_valid = (head_raid6 ? (head_members_minus_one >= 4'd3) : (head_members_minus_one >= 4'd2)) & ~(head_degraded & (head_failed > head_members_minus_one));
+  // Base plus size must stay within 2^25 units, so that every member sector fits its 40 bits
+  wire [25:0] head_extent;
+  wire        head_extent_valid;
+
+  assign head_extent = {1'b0, buffer_head[24:0]} + {1'b0, buffer_head[49:25]};
+  assign head_extent_valid = ~head_extent[25] | (head_extent[24:0] == 25'd0);
+  assign head_geometry_valid = (head_raid6 ? (head_members_minus_one >= 4'd3) : (head_members_minus_one >= 4'd2)) & ~(head_degraded & (head_failed > head_members_minus_one)) & head_extent_valid;
 
   reg        command_valid;
   reg        command_read;

@@ -1,6 +1,6 @@
 // Sequential stream table with round-robin prefetch offers.
 module spe_stream_detect #(
-  parameter STREAM_ENTRIES = 16
+  parameter STREAM_ENTRIES = 12
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -157,7 +157,9 @@ module spe_stream_detect #(
   wire        window_open;
 
   assign window_end = {1'b0, snap_next_lba} + {23'd0, cfg_depth};
-  assign window_open = {1'b0, snap_prefetch_end} < window_end;
+  // A prefetch end of all ones marks a stream that reached the end of its volume or of the LBA space.
+  // The 43-bit window would reopen it near 2^42, so it is excluded here.
+  assign window_open = ({1'b0, snap_prefetch_end} < window_end) & ~(&snap_prefetch_end);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,6 +1,6 @@
 // Viterbo-SPE sequential-detect and stripe prefetch engine, top level.
 module viterbo_spe #(
-  parameter STREAM_ENTRIES = 16
+  parameter STREAM_ENTRIES = 12
 ) (
   input  wire        clk_core,
   input  wire        rst_n,
