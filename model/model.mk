@@ -8,8 +8,10 @@ model-test:
 
 model: model-test $(MURPHI_MODELS:%=$(MODEL_BUILD)/%.log)
 
+# The model checker comes from Debian's rumur package
 $(MODEL_BUILD)/%.c: model/murphi/%.m
 	mkdir -p $(MODEL_BUILD)
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	rumur --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
