@@ -23,6 +23,7 @@ help:
 
 include $(sort $(wildcard tools/*.mk))
 include $(wildcard model/model.mk)
+include flow/checks.mk
 
 # SIGN-OFF GROUPS
 bench:

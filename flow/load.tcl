@@ -1,0 +1,81 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+set pdk $::env(PDK)
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $results_dir $reports_dir
+
+# LIBRARIES
+define_corners slow fast
+read_liberty -corner slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach master $sram_masters {
+  read_liberty -corner slow $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# The platform's views come first, as the sign-off reads them; SRAMs that the
+# platform lacks come from the PDK.
+proc read_physical_libraries {} {
+  global pdk sram_masters
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    set lef $platform/lef/$master.lef
+    if {![file exists $lef]} {
+      set lef $pdk/sg13g2_sram/lef/$master.lef
+    }
+    read_lef $lef
+  }
+}
+
+# CONSTRAINTS
+# The flow reads the constraints with no mode, so that scan_en and test_mode
+# stay free; reports also read them in the functional sign-off mode. The
+# object queries stop the run when a name in the constraints matches nothing,
+# because a dropped constraint would leave paths untimed.
+proc read_constraints {period {mode {}}} {
+  set ::env(CLOCK_PERIOD) $period
+  if {$mode eq {}} {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  } else {
+    set ::env(SIGNOFF_MODE) $mode
+  }
+  foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query lenient_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [lenient_QUERY {*}$args]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        error "constraint matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $::env(SDC_FILE)} message]
+  foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+    rename $query {}
+    rename lenient_$query $query
+  }
+  unset -nocomplain ::env(SIGNOFF_MODE)
+  if {$status} {
+    error $message
+  }
+}
+
+# PARASITICS
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# STAGE DATABASE
+proc load_stage {name} {
+  global results_dir
+  read_db $results_dir/$name.odb
+}
+
+proc save_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+  write_def $results_dir/$name.def
+}
