@@ -206,9 +206,9 @@ module spe_free_list (
 
   // DESIGN CHECKS
   always @(posedge clk) begin
-    assert (!(fl_pop && !fl_valid)) else $error("free list popped while empty");
-    assert (!(write_enable && read_issue && write_pointer[8:0] == read_pointer[8:0])) else $error("free list SRAM read and write at one address");
-    assert (!(input_valid && entry_valid[QUEUE_DEPTH-1] && !pop)) else $error("free list queue overflow");
+    assert (!rst_n || (!(fl_pop && !fl_valid))) else $error("free list popped while empty");
+    assert (!rst_n || (!(write_enable && read_issue && write_pointer[8:0] == read_pointer[8:0]))) else $error("free list SRAM read and write at one address");
+    assert (!rst_n || (!(input_valid && entry_valid[QUEUE_DEPTH-1] && !pop))) else $error("free list queue overflow");
   end
 
 endmodule

@@ -335,7 +335,7 @@ module spe_geom_map (
       ev_pf_dropped <= 1'b0;
     end else begin
       wb_valid <= (map_take & ~map_issue) | (cd_accept & cd_last);
-      ev_pf_dropped <= map_take & ~map_issue;
+      ev_pf_dropped <= (map_take & ~map_issue) | (cd_accept & cd_last & chunk_end[42]);
       if (map_take) begin
         cd_valid <= map_issue;
       end else if (cd_accept & cd_last) begin
@@ -386,8 +386,8 @@ module spe_geom_map (
   end
 
   // WRITE-BACK
-  // A stripe that reaches past the last LBA ends the stream, so its end is
-  // reported as all ones like a dropped request.
+  // A stripe that reaches the last LBA ends the stream, so its end is reported as all ones
+  // like a dropped request, and the stream's stop is counted once, as at the volume end.
   always @(posedge clk) begin
     if (map_take) begin
       wb_entry <= map_entry;
@@ -402,8 +402,8 @@ module spe_geom_map (
 
   // DESIGN CHECKS
   always @(posedge clk) begin
-    assert (!(word_capture && !vt_rvalid && !fetch_cancel && !flush)) else $error("mapper table word missing at its fixed delay");
-    assert (!(divide_take && fetch_active && fetch_ndata < 4'd2)) else $error("mapper divisor below two on an active volume");
+    assert (!rst_n || (!(word_capture && !vt_rvalid && !fetch_cancel && !flush))) else $error("mapper table word missing at its fixed delay");
+    assert (!rst_n || (!(divide_take && fetch_active && fetch_ndata < 4'd2))) else $error("mapper divisor below two on an active volume");
   end
 
 endmodule

@@ -381,8 +381,8 @@ module spe_prefetch_issue (
 
   // DESIGN CHECKS
   always @(posedge clk) begin
-    assert (!(descriptor_accept && cd_sectors == 8'd0)) else $error("issuer descriptor without sectors");
-    assert (!(slot_start && !fl_valid)) else $error("issuer started a slot without a free slot");
+    assert (!rst_n || (!(descriptor_accept && cd_sectors == 8'd0))) else $error("issuer descriptor without sectors");
+    assert (!rst_n || (!(slot_start && !fl_valid))) else $error("issuer started a slot without a free slot");
   end
 
 endmodule

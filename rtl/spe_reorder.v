@@ -611,13 +611,13 @@ module spe_reorder (
 
   always @(posedge clk) begin
     if (watch_done && !watch_blocked) begin
-      assert (watch_age <= 4'd6) else $error("first beat of a release reached hd later than 6 cycles");
+      assert (!rst_n || (watch_age <= 4'd6)) else $error("first beat of a release reached hd later than 6 cycles");
     end
     if (fifo_write) begin
-      assert (fifo_count != FIFO_DEPTH) else $error("output FIFO written while full");
+      assert (!rst_n || (fifo_count != FIFO_DEPTH)) else $error("output FIFO written while full");
     end
     if (rel_data_valid || pipe_valid[3]) begin
-      assert (rel_data_valid == (pipe_valid[3] && pipe_kind[3] == KIND_DATA)) else $error("release data out of step with its descriptor");
+      assert (!rst_n || (rel_data_valid == (pipe_valid[3] && pipe_kind[3] == KIND_DATA))) else $error("release data out of step with its descriptor");
     end
   end
 

@@ -527,10 +527,10 @@ module spe_staging (
 
   always @(posedge clk) begin
     if (alloc_valid) begin
-      assert (alloc_state == IDLE) else $error("alloc of a slot that is not idle");
+      assert (!rst_n || (alloc_state == IDLE)) else $error("alloc of a slot that is not idle");
     end
     if (rel_valid) begin
-      assert (read_chain[7:1] == 7'd0) else $error("release started while a release reads");
+      assert (!rst_n || (read_chain[7:1] == 7'd0)) else $error("release started while a release reads");
     end
   end
 

@@ -224,7 +224,7 @@ module spe_stream_detect #(
 
   always @(posedge clk) begin
     if (wb_valid & ~flush) begin
-      assert ((wb_entry <= LAST_ENTRY[4:0]) && entry_pending[write_back_select_index] && (entry_generation[2*write_back_select_index +: 2] == wb_gen)) else $error("stream write-back does not match a pending entry of its generation");
+      assert (!rst_n || ((wb_entry <= LAST_ENTRY[4:0]) && entry_pending[write_back_select_index] && (entry_generation[2*write_back_select_index +: 2] == wb_gen))) else $error("stream write-back does not match a pending entry of its generation");
     end
   end
 
