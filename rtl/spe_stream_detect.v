@@ -74,6 +74,48 @@ module spe_stream_detect #(
     end
   endgenerate
 
+  // TABLE VIEWS
+  // Reads by a registered index go through views padded to a power of two with empty
+  // entries, so an index past the last entry reads zero instead of an undefined value.
+  localparam TABLE_ENTRIES = 1 << INDEX_BITS;
+
+  wire [TABLE_ENTRIES-1:0]    table_valid;
+  wire [TABLE_ENTRIES-1:0]    table_pending;
+  wire [TABLE_ENTRIES-1:0]    table_closing;
+  wire [TABLE_ENTRIES-1:0]    table_open;
+  wire [2*TABLE_ENTRIES-1:0]  table_generation;
+  wire [4*TABLE_ENTRIES-1:0]  table_hits;
+  wire [6*TABLE_ENTRIES-1:0]  table_volume;
+  wire [42*TABLE_ENTRIES-1:0] table_next_lba;
+  wire [42*TABLE_ENTRIES-1:0] table_prefetch_end;
+
+  genvar j;
+  generate
+    for (j = 0; j < TABLE_ENTRIES; j = j + 1) begin : view
+      if (j < STREAM_ENTRIES) begin : used
+        assign table_valid[j] = entry_valid[j];
+        assign table_pending[j] = entry_pending[j];
+        assign table_closing[j] = entry_closing[j];
+        assign table_open[j] = open_write[j];
+        assign table_generation[2*j +: 2] = entry_generation[2*j +: 2];
+        assign table_hits[4*j +: 4] = entry_hits[4*j +: 4];
+        assign table_volume[6*j +: 6] = entry_volume[6*j +: 6];
+        assign table_next_lba[42*j +: 42] = entry_next_lba[42*j +: 42];
+        assign table_prefetch_end[42*j +: 42] = entry_prefetch_end[42*j +: 42];
+      end else begin : empty
+        assign table_valid[j] = 1'b0;
+        assign table_pending[j] = 1'b0;
+        assign table_closing[j] = 1'b0;
+        assign table_open[j] = 1'b0;
+        assign table_generation[2*j +: 2] = 2'd0;
+        assign table_hits[4*j +: 4] = 4'd0;
+        assign table_volume[6*j +: 6] = 6'd0;
+        assign table_next_lba[42*j +: 42] = 42'd0;
+        assign table_prefetch_end[42*j +: 42] = 42'd0;
+      end
+    end
+  endgenerate
+
   assign any_match = |match;
   assign any_free = |free;
   assign miss = rd_valid & ~any_match;
@@ -123,7 +165,7 @@ module spe_stream_detect #(
   wire        scan_eligible;
 
   assign scan_select = scan_index[INDEX_BITS-1:0];
-  assign scan_eligible = entry_valid[scan_select] & ~entry_pending[scan_select] & ~entry_closing[scan_select] & (entry_hits[4*scan_select +: 4] >= cfg_confirm);
+  assign scan_eligible = table_valid[scan_select] & ~table_pending[scan_select] & ~table_closing[scan_select] & (table_hits[4*scan_select +: 4] >= cfg_confirm);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,10 +183,10 @@ module spe_stream_detect #(
 
   always @(posedge clk) begin
     snap_entry <= scan_index;
-    snap_generation <= entry_generation[2*scan_select +: 2];
-    snap_volume <= entry_volume[6*scan_select +: 6];
-    snap_next_lba <= entry_next_lba[42*scan_select +: 42];
-    snap_prefetch_end <= entry_prefetch_end[42*scan_select +: 42];
+    snap_generation <= table_generation[2*scan_select +: 2];
+    snap_volume <= table_volume[6*scan_select +: 6];
+    snap_next_lba <= table_next_lba[42*scan_select +: 42];
+    snap_prefetch_end <= table_prefetch_end[42*scan_select +: 42];
   end
 
   // PREFETCH WINDOW
@@ -191,10 +233,10 @@ module spe_stream_detect #(
   wire offer_cancel;
 
   assign candidate_select = candidate_entry[INDEX_BITS-1:0];
-  assign candidate_live = entry_valid[candidate_select] & ~entry_pending[candidate_select] & (entry_generation[2*candidate_select +: 2] == candidate_generation);
+  assign candidate_live = table_valid[candidate_select] & ~table_pending[candidate_select] & (table_generation[2*candidate_select +: 2] == candidate_generation);
   assign candidate_closed = volw_valid & (volw_volume == candidate_volume);
   assign offer_commit = candidate_valid & candidate_live & ~candidate_closed & ~flush & (~pf_valid | pf_ready);
-  assign offer_cancel = open_write[candidate_select];
+  assign offer_cancel = table_open[candidate_select];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +266,7 @@ module spe_stream_detect #(
 
   always @(posedge clk) begin
     if (wb_valid & ~flush) begin
-      assert (!rst_n || ((wb_entry <= LAST_ENTRY[4:0]) && entry_pending[write_back_select_index] && (entry_generation[2*write_back_select_index +: 2] == wb_gen))) else $error("stream write-back does not match a pending entry of its generation");
+      assert (!rst_n || ((wb_entry <= LAST_ENTRY[4:0]) && table_pending[write_back_select_index] && (table_generation[2*write_back_select_index +: 2] == wb_gen))) else $error("stream write-back does not match a pending entry of its generation");
     end
   end
 
