@@ -611,6 +611,8 @@ module viterbo_spe_tb;
   int     hold_volume;
   longint hold_lba;
   bit     hold_all;
+  int     hold_position_low;    // responses of positions in this range are held
+  int     hold_position_high;
   int     silent_volume;
   int     silent_member;
   int     fault_countdown;
@@ -699,6 +701,8 @@ module viterbo_spe_tb;
   function automatic bit response_held(response_t response);
     if (response.stale || response.position < 0) return 0;
     if (hold_all) return 1;
+    if (hold_position_high >= 0 && response.position >= hold_position_low && response.position <= hold_position_high)
+      return 1;
     return hold_volume >= 0 && response.volume == hold_volume && response.lba >= hold_lba;
   endfunction
 
@@ -1957,7 +1961,46 @@ module viterbo_spe_tb;
     run_streams(3, 5, 0);
     wait_quiet();
     config_write(1, 1, 16'hFFFF);
+    closing_entry();
     finish_test();
+  endtask
+
+  // A stream in entry 7 sees the entries below it close, then is closed itself
+  // while its offer waits in the mapper. Volume 5 is written eight times first,
+  // so that its generation has bit 3 set while its requests are mapped.
+  task automatic closing_entry();
+    volume_word_t word;
+    int mapped;
+    config_write(1, 5, 9);
+    config_write(1, 2, 255);
+    config_write(1, 3, 16);
+    word = make_volume(0, 3, 2, 'h60, 2);
+    for (int write = 0; write < 8; write++) write_volume(5, word);
+    enable_volumes(64'h2F);
+    for (int index = 0; index < 7; index++) host_read(0, 20000 + 1000 * index, 1);
+    host_read(5, 500, 1);
+    wait_quiet();
+    write_volume(0, make_volume(0, 3, 0, 'h10, 2));
+    for (int read = 1; read < 3; read++) host_read(5, 500 + read, 1);
+    wait_quiet();
+    mapped = 0;
+    foreach (requests[index])
+      if (requests[index].volume == 5) mapped++;
+    if (mapped == 0) fail("no prefetch for the stream in entry 7 after the entries below it closed");
+
+    // offer held behind a stalled mc link, then the volume write
+    mc_force_low = 1;
+    host_read(5, 503, 64);
+    tick(400);
+    write_volume(5, word);
+    while (hc_queue.size() > 0) tick();
+    tick(PIPE_MARGIN);
+    mc_force_low = 0;
+    wait_quiet();
+
+    // Every entry is free again, so exactly one of these reads is not tracked.
+    for (int index = 0; index <= STREAM_ENTRIES; index++) host_read(0, 30000 + 1000 * index, 1);
+    wait_quiet();
   endtask
 
   // BACK-PRESSURE RUN
@@ -2021,6 +2064,89 @@ module viterbo_spe_tb;
     wait_quiet();
     run_streams(3, 6, 30);
     finish_test();
+  endtask
+
+  // SLOT STATES
+  function automatic bit position_done(int slot);
+    return slot_position[slot] >= 0 && positions[slot_position[slot]].done_cycle >= 0;
+  endfunction
+
+  task automatic write_epoch(int value);
+    config_write(1, 5, 64'(value));
+    while (hc_queue.size() > 0) tick();
+    tick(100);
+  endtask
+
+  task automatic slot_states();
+    longint start;
+    longint errors_before;
+    int     base;
+    int     last_slot;
+    int     in_flight;
+    reorder_window = 32;
+    write_epoch(13);
+    config_write(1, 3, 128);
+    config_write(1, 4, 0);
+    write_volume(1, make_volume(0, 3, 4, 'h20, 4));
+    enable_volumes(64'h2);
+    wait_quiet(100);
+
+    // a burst for every slot while all are idle
+    for (int slot = 0; slot < SLOTS; slot++) inject_burst(slot, epoch);
+    wait_quiet();
+    read_counters();
+
+    // The slot released last before a flush is filled again after it, while
+    // the head slot is held and nothing is released in between.
+    base = positions.size();
+    hold_position_low = base + 438;
+    hold_position_high = 1 << 30;
+    for (int read = 0; read < 3; read++) host_read(1, 1000 + read, 1);
+    start = cycle;
+    while (!(delivered_through >= base + 438 && cycle - last_mc_cycle > 300 && cycle - last_hd_cycle > 300) &&
+           cycle - start < 40000) tick();
+    if (delivered_through < base + 438) fail($sformatf("only %0d positions delivered before the flush", delivered_through - base));
+    last_slot = positions[delivered_through - 1].slot;
+    write_epoch(14);
+    hold_position_low = positions.size();
+    hold_position_high = positions.size();
+    for (int read = 0; read < 3; read++) host_read(1, 3000 + read, 1);
+    start = cycle;
+    while (!position_done(last_slot) && cycle - start < 40000) tick();
+    if (!position_done(last_slot)) fail($sformatf("slot %0d not filled while the head was held", last_slot));
+    tick(200);
+    hold_position_high = -1;
+    wait_quiet();
+    foreach (requests[index])
+      if (requests[index].epoch == epoch && requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d (LBA %0d) not delivered after slot %0d was refilled", index,
+                       requests[index].start_lba, last_slot));
+
+    // A head slot retired by the timeout comes back with its late burst, and
+    // all slots can then be in flight at once.
+    write_epoch(15);
+    config_write(1, 4, 1500);
+    allow_timeouts = 1;
+    hold_position_low = positions.size() + 171;
+    hold_position_high = hold_position_low;
+    errors_before = error_beats;
+    for (int read = 0; read < 3; read++) host_read(1, 6000 + read, 1);
+    start = cycle;
+    while (error_beats == errors_before && cycle - start < 20000) tick();
+    if (error_beats == errors_before) fail("the held head slot did not end its request by the timeout");
+    hold_position_high = -1;
+    wait_quiet();
+    config_write(1, 4, 0);
+    hold_all = 1;
+    host_read(1, 6003, 96);
+    start = cycle;
+    while (!(cycle - last_mc_cycle > 300 && cycle - start > 400) && cycle - start < 20000) tick();
+    in_flight = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot_position[slot] >= 0 && positions[slot_position[slot]].done_cycle < 0) in_flight++;
+    if (in_flight != SLOTS) fail($sformatf("%0d slots in flight with every burst held, expected %0d", in_flight, SLOTS));
+    hold_all = 0;
+    wait_quiet();
   endtask
 
   // FABRIC FAULTS RUN
@@ -2111,6 +2237,8 @@ module viterbo_spe_tb;
     wait_quiet();
     if (error_beats != errors_before + 1) fail("the epoch write did not end the open request with one error beat");
     for (int read = 4; read < 10; read++) host_read(0, lba + read, 1);
+    wait_quiet();
+    slot_states();
     finish_test();
   endtask
 
@@ -2284,6 +2412,8 @@ module viterbo_spe_tb;
     hold_volume = -1;
     hold_lba = 0;
     hold_all = 0;
+    hold_position_low = -1;
+    hold_position_high = -1;
     silent_volume = -1;
     silent_member = 0;
     fault_countdown = 0;
