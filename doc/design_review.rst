@@ -6,7 +6,8 @@ against the requirements and the plan alone. They worked concrete cases through
 it and recomputed its budgets. The macro area (1.561 mm2), the 53% core of
 2,576 x 1,610 um, the 322 south-edge pins, the port budgets, the left-symmetric
 mapping and the bank arbitration held. The findings DR-1 to DR-10 were fixed in
-the plan.
+the plan. The core has since been recomputed from the netlist (Viterbo-SPE
+specification, Floorplan).
 
 A second review of the fixed plan found SR-1 to SR-5, and changed the
 architecture in two places. The rebuild groups of SR-1 replace the rounding of
@@ -65,7 +66,7 @@ replaces the fixed wait after reset from DR-1.
        stream.
      - A pending entry is never aged out or replaced. The generation check
        stays as an assertion.
-     - streams, ``assert_wb_generation``
+     - streams, write-back assertion in ``spe_stream_detect``
    * - DR-6
      - medium
      - A pair channel of 86 um leaves 46 um after halos, too little for the
@@ -73,7 +74,8 @@ replaces the fixed wait after reset from DR-1.
        pins.
      - Pair channels of about 120 um and the band top lowered to about
        545 um. The floorplan is recomputed at first synthesis.
-     - first placed run record
+     - place-01 and place-02 (band top now 635.6 um, channels 36 to 46%
+       dense, lower-east channel congested)
    * - DR-7
      - low
      - RAID 5, n = 3, 1-sector chunks: one header per 128 data beats makes
@@ -87,14 +89,15 @@ replaces the fixed wait after reset from DR-1.
        release limit.
      - The header is read ahead with the reorder entry and held at the head.
        The read has priority over the write.
-     - backpressure, ``assert_release_latency``
+     - backpressure, release latency assertion in ``spe_reorder``
    * - DR-9
      - low
      - The SRAM read budget used too small a capture setup. With the scan
        flop's setup and the reorder macro's read time, 0.54 to 0.8 ns is left
        for wire and skew, not 0.9 ns.
      - Budget corrected. The SRAM clock lead stays at about 0.5 ns.
-     - first placed run record (SRAM read paths)
+     - place-01 and place-02 (SRAM read paths, ideal clocks, no clock lead
+       yet)
    * - DR-10
      - low
      - Repairs against the 115 MHz period leave every path within 0.36 ns of
@@ -141,3 +144,96 @@ replaces the fixed wait after reset from DR-1.
      - The volume table stores the size on every member (base and size 25 bits
        each, in 16 MiB units). No stripe beyond it is requested.
      - volume_end
+
+
+Model and testbench findings
+----------------------------
+
+After the plan, the Murphi models of the slot life cycle and the staging
+pipeline, the reference model's hand-worked cases and the first testbench runs
+found the gaps below. Each Murphi counterexample is kept behind the model
+constant named in the first column, and setting it to false gives the trace
+again. Where the fix is an obligation on software, the Viterbo-SPE integration
+notes list it (Software obligations).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 30 22
+
+   * - Finding
+     - Failing case
+     - Fix or obligation
+     - Covered by
+   * - ``FRESH_EPOCH``
+     - An epoch write repeats a value that commands still in the fabric carry,
+       after a flush, after a reset that clears register 5, or after 16 epoch
+       writes. An old burst passes the epoch and in-flight checks, fills a
+       reused slot, and the new request delivers the old data.
+     - Software obligation: the epoch written after reset and at every flush
+       differs from that of every outstanding read. Issue stops at the epoch
+       write, and the issuer takes the new epoch at the flush.
+     - reset (stale bursts replayed before and after a new epoch are dropped
+       and counted). The obligation itself cannot be tested in the block
+   * - ``TRACK_EVERY_BEAT``
+     - The burst tracker moves only on accepted beats. After a retire, a free
+       by beat 7 and a reissue of the slot, a burst that loses beat 0 follows
+       the stale tracker entry and fills the slot with the old bank 0 data.
+     - The tracker takes the slot and next beat of every received beat, and
+       only an accepted beat other than beat 7 arms it.
+     - faults (dropped, reordered and misdirected beats). Beat 0 lost on a
+       slot reissued after a retire: no test yet
+   * - ``IDLE_BEFORE_PUSH``
+     - A release pushes its slot to the free list before staging has set it
+       idle, and the issuer allocates a slot that is still filled.
+     - The reorder sets the slot idle and pushes it in the same cycle, after
+       bank 7 is read. The free list hands a pushed slot out one cycle later
+       at the earliest.
+     - assertion in ``spe_staging`` that an allocated slot is idle, in every
+       run. Immediate reuse with one free slot: no test yet
+   * - ``DROP_WAITS_FOR_FILL``
+     - The head moves to a slot whose beat 7 is still in the write path. The
+       lookup shows in flight, the skip drop retires the slot as beat 7 lands,
+       and a retired slot becomes filled with no position owning it.
+     - The model holds ``drop_ready`` low while the last beat is on its way.
+       The RTL instead applies a completion to the slot state after the latest
+       bank write of beat 7, and a fill that meets a drop, or reaches a slot
+       retired since beat 0, sets the slot idle with one push.
+     - faults (head timeouts on a dropped beat, a silent member and a held
+       head slot that its late burst returns). The timeout swept across beat 7
+       of the head slot: no test yet. The staging model does not check the
+       RTL's rule yet
+   * - LBA limit
+     - Reference model, RAID 5, n = 16, k = 7, start LBA 2^42 - 1: the stripe
+       ends at LBA 4,398,046,512,000, the 42-bit write-back gives 896, and
+       the stream fetches the same stripe on every scan. The volume_end run
+       also found a stream ending exactly at 2^42 uncounted in register 15.
+     - A request ends at LBA 2^42, its prefetch end is written back as
+       2^42 - 1, and register 15 counts the stop once, as at the volume size.
+     - volume_end (a stream ending exactly at 2^42, register 15 read back). A
+       stripe that crosses 2^42: no test yet
+   * - 43-bit window
+     - Reference model: with next LBA within the depth of 2^42, a prefetch end
+       of 2^42 - 1 is still below next LBA + depth, so a stopped entry is
+       offered again and counts register 15 on every scan.
+     - An entry whose prefetch end is 2^42 - 1 is never offered.
+     - volume_end (register 15 expected and read as 3 for three stopped
+       streams)
+   * - Member sector
+     - Base plus size can reach 2^26 units, so the member sector overflows its
+       40 bits and the 43-bit member address.
+     - A volume write with base + size above 2^25 units is refused and counted
+       in register 9. Software obligation: base + size within 2^25 units.
+     - config (base + size of 2^25 accepted, 2^25 + 1 refused)
+   * - Generation wrap
+     - The 4-bit configuration generation repeats after 16 volume writes, so a
+       request mapped before exactly 16 writes to its volume gets no stale
+       bit.
+     - Accepted. Software obligation: fewer than 16 volume writes to one
+       volume while one of its requests is in flight.
+     - no test yet
+   * - Retired slot without beat 7
+     - A retired slot whose beat 7 is lost stays retired until the next epoch
+       write.
+     - Accepted. An epoch write returns every slot.
+     - faults (silent member, then an epoch write, then all 512 slots in
+       flight again)

@@ -80,8 +80,9 @@ in the netlist that is delivered.
 Pins and supplies
 -----------------
 
-The core is 2,576 x 1,610 um. The outline and the pin positions are frozen at
-RTL freeze, and the delivered LEF is the reference.
+The core is currently 2,701.9 x 1,689.7 um (run place-01), recomputed from the
+netlist. The outline and the pin positions are frozen at RTL freeze, and the
+delivered LEF is the reference.
 
 * South edge, west to east in the fabric's order: hc (x = 100 to 500 um), hd
   (700 to 1,050), mc (1,350 to 1,700) and cp (1,950 to 2,450). These are 322
@@ -113,6 +114,25 @@ The cache that receives hd must discard a request whose header is stale and
 every request ended by an error beat.
 
 
+Software obligations
+--------------------
+
+Software must keep these rules. The block cannot detect a breach of the first
+two.
+
+* The epoch written after reset and at every flush must differ from the epoch
+  of every member read still outstanding in the fabric. Otherwise an old burst
+  can fill a reused slot and be delivered as the new request's data. Software
+  keeps the epochs it used across a reset of the block, because the reset
+  clears the register to 0.
+* The configuration generation of a volume is 4 bits. Sixteen volume writes to
+  one volume while one of its requests is in flight bring the generation back
+  to its old value and can hide a stale mark, so software keeps such writes
+  below 16.
+* Base plus size of every volume must stay within 2^25 units (16 MiB each). A
+  volume write past it is refused and counted in register 9.
+
+
 Software sequence after reset
 -----------------------------
 
@@ -122,9 +142,7 @@ Nothing is issued on mc after a reset until the epoch register is written.
 #. Set the detector registers if their reset values do not fit (space 1,
    indexes 0 to 4).
 #. Write the volume enables (register 6).
-#. Write the epoch (register 5) with a value that no outstanding member read
-   carries. Software keeps the epochs it used across a reset of the block,
-   because the reset clears the register to 0.
+#. Write the epoch (register 5), keeping the first obligation above.
 
 The same epoch write recovers the block at any time, for example after a member
 stops answering. It ends the open request with an error beat, returns every

@@ -18,7 +18,7 @@ Ports
 -----
 
 The top module is ``viterbo_spe`` with the parameter ``STREAM_ENTRIES``
-(default 16, legal range 12 to 24). The ports appear in the module header in
+(default 12, legal range 12 to 24). The ports appear in the module header in
 the order of this table.
 
 .. list-table::
@@ -192,7 +192,7 @@ Volume table
 ------------
 
 Space 0 holds one 64-bit word per volume, at index 0 to 63. Indexes 64 to 255
-are unused.
+are unused. They read 0, and a write to them is ignored and not counted.
 
 .. list-table:: Volume table word
    :header-rows: 1
@@ -221,7 +221,9 @@ A volume write is refused when any of these holds:
 
 * RAID 5 and n < 3,
 * RAID 6 and n < 4,
-* degraded and failed member >= n.
+* degraded and failed member >= n,
+* base + size > 2^25 units, because the member sector would not fit its
+  40 bits.
 
 A refused write leaves the table unchanged and increments register 9. Nothing
 else happens.
@@ -256,7 +258,7 @@ clears them. An epoch write does not clear them.
      - 2
      - rw
    * - 1
-     - Age interval, cycles per age step
+     - Age interval, cycles per age step (0 = 65,536)
      - 16
      - 1024
      - rw
@@ -321,7 +323,8 @@ clears them. An epoch write does not clear them.
      - 0
      - ro
    * - 15
-     - Prefetch requests not issued (volume end or volume not active)
+     - Prefetch stops: requests not issued (volume end or volume not active)
+       and requests that reach the top of the LBA space
      - 32
      - 0
      - ro
@@ -394,8 +397,9 @@ saturating), pending bit, 2-bit generation and closing bit.
   the same cycle wins and leaves the age at 0.
 * A scan visits one entry per cycle, in round robin. An entry is offered for
   prefetch when it is valid, hit count >= confirm count, not pending, not
-  closing, and prefetch end < next LBA + depth (43-bit compare). The request
-  starts at max(prefetch end, next LBA). The offer sets pending.
+  closing, prefetch end < next LBA + depth (43-bit compare), and prefetch end
+  is not 2^42 - 1. The request starts at max(prefetch end, next LBA). The offer
+  sets pending.
 * The mapper answers every offer. The answer sets the new prefetch end, clears
   pending, and invalidates the entry when it is closing.
 * An accepted volume write to volume v invalidates the valid entries of v that
@@ -413,7 +417,17 @@ are whole stripes.
 
 When the stripe is not inside the volume, or the volume is not active when the
 request is mapped, nothing is issued. Register 15 counts the request, and the
-entry's prefetch end is set to 2^42 - 1, so the stream never prefetches again.
+entry's prefetch end is set to 2^42 - 1, so the stream is never offered again.
+
+When the stripe reaches past the top of the LBA space, the request ends at
+LBA 2^42 with the chunk that ends there. The entry's prefetch end is set to
+2^42 - 1, and register 15 counts the stop once, as it counts a stop at the
+volume size.
+
+A stripe can also end exactly at LBA 2^42 - 1 (chunk shift 0 with 3, 7 or 9
+data members, for example). Its end then equals the stop mark, so the stream
+stops there without a count, and the last sector of the LBA space is not
+prefetched.
 
 Nothing is issued after reset until the first write of the epoch register.
 
@@ -425,9 +439,9 @@ On a degraded volume, a slot of a chunk on the failed member gets a rebuild
 group instead. The group is one command with rebuild = 1 to each member needed
 for the XOR, which is every member except the failed one and, for RAID 6,
 except Q. All commands of the group carry the same member address and the same
-slot. The XOR engine returns one burst for the group. The other chunks of the
-request are read as usual, and degraded requests are not rounded to the stripe
-start. The order of the commands within a group is free.
+slot, and they go out in ascending member order. The XOR engine returns one
+burst for the group. The other chunks of the request are read as usual, and
+degraded requests are not rounded to the stripe start.
 
 For example, RAID 5 with n = 4, k = 3, member 1 failed and a request from LBA 100
 (stripe 4, P on member 3) reads chunk 12 (offsets 4 to 7) from member 0, then
@@ -445,7 +459,7 @@ reads chunk 14 from member 2.
    * - [67:25]
      - Member address, in 64-byte units
    * - [24:21]
-     - Epoch (register 5 when issued)
+     - Epoch (register 5 as taken at the last flush)
    * - [20:12]
      - Slot
    * - [11]
@@ -554,32 +568,38 @@ Requests leave in mapping order. Each request is its header beat, then 8 data
 beats for every slot in logical order. The last data beat of the request has
 ``hd_last`` = 1. ``hd_last`` is 0 on every other beat, header, read-back and
 error beats included. Config read-back beats may be placed between any two
-beats of a request. They leave in the order of their config reads.
+beats of a request, and when both wait, read-back beats and request beats
+alternate. Read-back beats leave in the order of their config reads.
 
 The cache should discard a request whose header has stale = 1, and every
 request ended by an error beat.
 
 Once a slot at the head is released, its first beat enters the hd output
-register within 6 cycles when the output FIFO has room. This is checked by an
-RTL assertion.
+register within 6 cycles when at most one older beat is queued, ``hd_ready``
+stays 1 and no read-back beat goes out in between. This is checked by an RTL
+assertion.
 
 
 Errors
 ------
 
 Volume write
-   Stale = 1 in the header when the volume's configuration generation changed
-   between the mapping of the request and its header beat. When the generation
-   changes after the header beat was sent and before ``hd_last``, the request
-   is ended by an error beat, and register 14 counts it.
+   Stale = 1 in the header when the volume's configuration generation at the
+   header beat differs from the one read when the request was mapped. After the
+   header, the generation is compared with the one at the header. When it
+   changes before ``hd_last``, the request is ended by an error beat, and
+   register 14 counts it.
 
 Head timeout
-   When the head slot is not filled within T cycles (register 4) of becoming
-   the head, its request is ended. The header beat goes first if it was not yet sent,
+   The timeout counts the cycles in which the head slot is not filled, from the
+   cycle its entry is taken at the head. When the count reaches T (register 4),
+   the request is ended. The header beat goes first if it was not yet sent,
    then the error beat. Register 13 counts it. A timeout of 0 disables this.
 
-After an error beat the request's remaining positions are skipped. Their filled
-slots go back to the free list, and their in-flight slots become retired.
+Both end a request only between slots, so a slot already released always sends
+its 8 data beats before the error beat. After an error beat the request's
+remaining positions are skipped. Their filled slots go back to the free list,
+and their in-flight slots become retired.
 
 
 Epoch write and flush
@@ -595,6 +615,8 @@ A write to register 5 stores the new epoch and flushes the block:
    counter. Positions and request ids restart. Every stream entry is
    invalidated, and the mapper and issuer pipelines are emptied. Requests
    whose header was not sent are dropped without any beat.
+#. Nothing is issued on mc from the write until the flush. The first command
+   after it carries the new epoch.
 
 A command already in the mc output register still completes its transfer.
 Beats already queued for hd still go out. From the write on, completions with

@@ -10,10 +10,11 @@ logical order, one header beat per request followed by its data. Demand reads
 are served elsewhere.
 
 The block is one flat level in IHP SG13G2 with one clock, ``clk_core``, full
-scan, about 31,000 cells and 12 SRAMs. The base closes at 115 MHz, and a timing
-ECO on the routed base raises it to 120 MHz. What is seen at the ports and
-registers is given in the Viterbo-SPE interface document, and this note does
-not repeat its formats.
+scan and 12 SRAMs. The synthesis netlist of run place-02 has 44,531 cells, 43%
+over the 31,000 of the plan. The base closes at 115 MHz, and a timing ECO on
+the routed base raises it to 120 MHz. What is seen at the ports and registers
+is given in the Viterbo-SPE interface document, and this note does not repeat
+its formats.
 
 .. list-table:: Names
    :header-rows: 1
@@ -35,7 +36,7 @@ not repeat its formats.
      - ``hc_`` host command, ``hd_`` host data, ``mc_`` member command,
        ``cp_`` completion
    * - Sizing parameter
-     - ``STREAM_ENTRIES``, 12 to 24, default 16
+     - ``STREAM_ENTRIES``, 12 to 24, default 12
 
 
 Data flow
@@ -92,23 +93,27 @@ written bits and the 64 configuration generations (4 bits each). The enable and
 written bits are flops because the SRAM is not reset.
 
 * Reads of active volumes go to the detector (``rd_*``), one per cycle.
-* An accepted volume write gives a one-cycle ``volw_valid`` pulse. Refused
-  writes only increment their counter.
+* An accepted volume write gives a one-cycle ``volw_valid`` pulse. A refused
+  write only increments register 9. The rules, including the check of base
+  plus size, are given in the interface document (Volume table).
 * The mapper reads the volume table through ``vt_req``, which is held until
-  ``vt_grant``. A grant in cycle t is the SRAM read in t, and ``vt_rvalid``
-  follows in t + 2 with the word and with the volume's active bit and
-  generation as sampled in t.
+  ``vt_grant``. A config command that reads or writes the table has priority,
+  and the grant also waits out the flush pulse. A grant in cycle t is the SRAM
+  read in t, and ``vt_rvalid`` follows in t + 2 with the word and with the
+  volume's active bit and generation as sampled in t.
 * ``head_gen`` is a lookup of the current generation for ``spe_reorder``.
-* Config read-back goes through a queue of at least two beats (``rb_*``).
+* Config read-back goes through a queue of four beats (``rb_*``). A config read
+  reserves its place when it executes and waits while all four are taken.
 * An epoch write raises ``flush_req`` until the flush pulse, and no command is
-  processed while it is high.
+  processed while it is high. ``issue_enable`` falls at every epoch write and
+  rises at the flush that follows.
 * Event pulses from the other units drive counters 11 to 15.
 
 spe_stream_detect
 ~~~~~~~~~~~~~~~~~
 
-The detector holds ``STREAM_ENTRIES`` entries in flops, about 107 bits each
-(1,712 flops at 16 entries), with one clock gate per entry. The match of a read
+The detector holds ``STREAM_ENTRIES`` entries in flops, 107 bits each
+(1,284 flops at 12 entries), with one clock gate per entry. The match of a read
 against every entry and the update of the winning entry's next LBA form the
 only single-cycle loop of the block. LBA + count and the index of the entry to
 open are computed beside the compare, not after it, so the loop is a compare,
@@ -118,7 +123,15 @@ A second stage scans one entry per cycle and sends ``{entry, generation,
 volume, start LBA}`` to the mapper. The mapper writes the new prefetch end back
 with the generation. A pending entry is never aged out or replaced, so a
 write-back always finds its own stream. A write-back whose generation differs is
-a design error, caught by the assertion ``assert_wb_generation``.
+a design error, caught by an assertion in the unit.
+
+A prefetch end of 2^42 - 1 marks a stream that has stopped, and such an entry
+is never offered again. The 43-bit window compare alone would reopen it when
+next LBA + depth passes 2^42.
+
+The age step comes from a counter that is compared with register 1 rather than
+reloaded, so a new interval takes effect at once. An interval of 0 gives one
+step every 65,536 cycles.
 
 spe_geom_map
 ~~~~~~~~~~~~
@@ -130,7 +143,12 @@ iterative with several quotient bits per cycle, and gives at least one request
 every 8 cycles. It answers every offer with a write-back, and emits one chunk
 descriptor per chunk of the request (member, member sector, 1 to 128 sectors,
 rebuild, failed member, Q, member count, RAID 6). A request that is not issued
-gives an ``ev_pf_dropped`` pulse.
+gives an ``ev_pf_dropped`` pulse and the write-back 2^42 - 1.
+
+A request whose stripe reaches the top of the LBA space ends with the chunk
+that ends at LBA 2^42. Its write-back is 2^42 - 1, and the same
+``ev_pf_dropped`` pulse counts the stop once, as for a stop at the volume
+size.
 
 spe_prefetch_issue
 ~~~~~~~~~~~~~~~~~~
@@ -140,20 +158,28 @@ mc output stage. For every slot it pops the free list, marks the slot in flight,
 writes the reorder entry ``{generation, request id, last, first, slot}`` at the
 next position, and sends the command. The header ``{volume, start LBA}`` is
 written into the stripe table before the request's first position. A slot of a
-rebuild descriptor gets one command per surviving member. The issuer sends
-nothing until ``issue_enable``, which the first epoch write sets. It stops when
-the free list is empty or when 256 request ids are in use (``req_head``).
+rebuild descriptor gets one command per surviving member, in ascending member
+order. The issuer stops when the free list is empty or when 256 request ids are
+in use (``req_head``).
+
+Nothing is sent while ``issue_enable`` is low, which is from reset to the first
+flush and from every epoch write to its flush. The issuer takes the epoch for
+``mc_data`` from register 5 at the flush, so no command leaves with the new
+epoch for a slot that the flush then recycles. A command already in the mc
+output register keeps the old epoch and still completes its transfer.
 
 spe_free_list
 ~~~~~~~~~~~~~
 
-The free list is a FIFO of slot numbers in the two-port 512x16, with a few
+The free list is a FIFO of slot numbers in the two-port 512x16, with four
 prefetched entries in flops so that ``fl_valid`` and ``fl_slot`` come from
 flops. A counter hands out never-used slots first after reset and after a
 flush, so no initialization pass is needed. It has two push ports, from
-``spe_reorder`` (released and skipped slots) and from ``spe_staging`` (retired
-slots returned by their beat 7). The SRAM has one write port, so one push waits
-when both arrive together.
+``spe_reorder`` (released slots) and from ``spe_staging`` (skipped filled slots
+and retired slots freed by their completion). Each port has a one-slot holding
+register. The SRAM has one write port, so when both registers hold a slot the
+port that was not written last goes first and the other waits one cycle. A
+pushed slot is handed out one cycle later at the earliest.
 
 spe_staging
 ~~~~~~~~~~~
@@ -167,6 +193,29 @@ waits in that bank's one-beat holding register, which empties in the next
 cycle. The slot states are 512 x 2 bits in flops, and ``head_state`` is a lookup.
 Every DOUT goes straight into a capture register in the pair channel.
 
+The burst tracker holds the slot and the next beat of every received beat,
+accepted or not, and is armed only by an accepted beat other than beat 7. Any
+dropped beat therefore ends the tracked burst, and the rest of it is dropped.
+
+A completion is applied to the slot state late enough that beat 7 is in its
+bank even when it waited in the bank 7 holding register. From beat 7 at the cp
+pins to the slot reading filled takes 5 cycles. A slot whose completion is on
+its way to the state flops is treated as not in flight, so a stray beat after
+beat 7 cannot overwrite its data.
+
+Several events can meet on one slot in the cycle of the state update:
+
+* A fill that meets a skip drop of the slot sets it idle with one push, because
+  the burst is complete and the request is skipped.
+* A fill of a slot that was retired since its beat 0 sets it idle with a push.
+* Beat 7 with the current epoch for a retired slot sets it idle with a push.
+  The slot stays retired when the push queue is full.
+* Allocation acts only on an idle slot and every other source only on a busy
+  one, so they never meet.
+
+Pushes go to the free list through a queue of four entries. ``drop_ready`` is
+high only while at least three places are free, so a drop push always fits.
+
 spe_reorder
 ~~~~~~~~~~~
 
@@ -178,13 +227,30 @@ stripe-table write in the cycle of the release would otherwise push the first
 beat past 6 cycles. The header read has priority over the issuer's write.
 
 When the head slot is filled it is released: the header beat first for a
-request's first slot, then banks 0 to 7, and the slot goes back to the free list.
-``head_gen`` gives the volume's current generation, which sets the stale bit or
-ends the request. The output FIFO uses read credits to absorb ``hd_ready`` low,
-and config read-back beats join it between any two beats. The flush is
-sequenced here: an open request is ended with its error beat, then the
-``flush`` pulse goes to every unit. The release latency is checked by the
-assertion ``assert_release_latency``.
+request's first slot, then banks 0 to 7. The reorder sets the slot idle and
+pushes it to the free list in the same cycle, after bank 7 has been read. From
+the release decision to the first beat in the hd output register takes
+6 cycles when nothing is queued ahead, and an assertion in the unit checks
+this bound.
+
+``head_gen`` gives the volume's current generation. At the header the stale
+bit compares it with the generation the mapper read, and the generation at the
+header is kept. A later change against that kept generation ends the request
+with an error beat (``hd_kind`` = 3, ``hd_last`` = 0, data 0). A generation
+change or a head timeout ends a request only between slots, so a released slot
+always sends its 8 beats.
+
+The head timeout counts from the cycle the entry is captured at the head, and
+only in cycles in which its slot is not filled.
+
+The output FIFO has 16 entries and is filled against credits, 8 for a release
+and 1 for a header or error beat, so that ``hd_ready`` low never stalls a burst
+in flight. Read-back beats bypass the FIFO into the output stage. When both
+wait, read-back beats alternate with queued beats.
+
+The flush is sequenced here. An open request is ended with its error beat, and
+once every released beat has reached the FIFO the ``flush`` pulse goes to every
+unit.
 
 Wrappers and top
 ~~~~~~~~~~~~~~~~
@@ -252,7 +318,8 @@ picoseconds.
 Synthesis and the flow's repairs work to 8.33 ns, while the base sign-off SDC
 stays at 115 MHz. Repairs against 8.6957 ns would leave every path within
 0.36 ns of zero slack for the ECO to fix, at one to three cells each, against a
-limit of 4% of the standard-cell instances (about 1,240) across all rounds.
+limit of 4% of the standard-cell instances across all rounds (about 1,780 at
+the 44,531 cells of the place-02 netlist).
 
 Setup uncertainty is 3% of the period (0.261 ns at 115 MHz, 0.25 ns at
 120 MHz), hold uncertainty is 50 ps, and cells and nets get 5% OCV. Shift runs
@@ -280,18 +347,18 @@ Reset
 ``rst_n`` is asserted asynchronously and released through the two flops of
 ``spe_reset_sync``. Every control flop and every valid bit is reset. Data
 registers whose content is qualified by a reset valid bit are not reset. The
-output valids and ``hc_ready`` are forced low by the asserted reset, and the
-issuer waits for the first epoch write. In test_mode the synchronizer is
-bypassed and ``rst_n`` drives ``rst_n_sync`` directly, so that the tester
-controls the reset.
+output valids and ``hc_ready`` are forced low by the asserted reset, and
+``issue_enable`` stays low until the flush of the first epoch write. In
+test_mode the synchronizer is bypassed and ``rst_n`` drives ``rst_n_sync``
+directly, so that the tester controls the reset.
 
 
 Scan
 ----
 
 The block has full scan with eight chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. About a sixth of the 31,000 cells are scan flops, some 650
-per chain, so one load takes about 26 us at 25 MHz.
+``scan_out[7:0]``. The synth-02 netlist has 8,132 flops, some 1,020 per chain,
+so one load takes about 41 us at 25 MHz.
 
 * The chains are stitched by location after global placement, and
   ``scan_out`` is connected then.
@@ -304,15 +371,17 @@ per chain, so one load takes about 26 us at 25 MHz.
 Floorplan
 ---------
 
-The numbers of this section are recomputed at first synthesis and frozen at RTL
-freeze.
+The figures of this section are the current ones. They were recomputed from
+the netlist at first placement, and the outline is frozen at RTL freeze.
 
-We estimate 0.64 mm2 of standard cells (31,000 cells) at first synthesis. With
-1.561 mm2 of macros this is 2.201 mm2, and a starting utilization of 53% gives
-a core of 4.153 mm2. At 1.6:1 this is 2,576 x 1,610 um (4.147 mm2, 53.1%).
+The plan estimated 0.64 mm2 of standard cells. The netlist placed in run
+place-01 takes 0.857 mm2 at scan size, because it has about 43% more cells
+than planned. With 1.561 mm2 of macros this is 2.418 mm2, and a starting
+utilization of 53% gives a core of 4.562 mm2. At 1.6:1, rounded to sites and
+rows, this is 2,701.9 x 1,689.7 um (4.565 mm2, 53.0%).
 
 South band
-   The band runs the full width from y = 0 to about 545 um and holds all logic
+   The band runs the full width from y = 0 to 635.6 um and holds all logic
    outside the macro channels. From west to east it holds the command front end
    and the stream detector (near the hc pins, kept compact for the detector
    loop), the mapper, the reorder head and hd output (under the staging spine),
@@ -327,7 +396,9 @@ Staging block
    pairs with a 40 um gap take 1,045 um. The channel holds the two banks'
    capture and holding registers, about 24,000 um2 of cells with 280 flops among
    them, and 696 macro pins. After two 20 um halos it leaves 80 um (21 rows)
-   over 784 um, so the cells fill about 38% of it.
+   over 784 um, so the cells fill about 38% of it. In place-02 the four
+   channels are 36 to 46% dense, and the lower-east one, which also carries
+   control-field nets to the spine, overflows.
 
 Spine
    A vertical spine of about 180 um between the columns joins the four pair
@@ -336,7 +407,7 @@ Spine
    1.2 mm west along the band.
 
 Control field
-   The north-east field is about 800 um wide. The reorder memory sits at its
+   The north-east field is about 910 um wide. The reorder memory sits at its
    foot in R0 with its pins south onto the band. The stripe table and the free
    list are above it, each with a channel under its pins and a route down the
    field's east side.
@@ -461,9 +532,9 @@ SRAM read
         - 2.01
 
 Detector loop
-   The match-update loop is estimated at about 4 ns. It must be at most 6.5 ns
-   at placement, which keeps about 1.6 ns of the period, after uncertainty, for
-   clock-to-Q, setup and the growth of wire delay in routing.
+   The match-update loop must be at most 6.5 ns at placement, which keeps
+   about 1.6 ns of the period, after uncertainty, for clock-to-Q, setup and the
+   growth of wire delay in routing. It is 5.29 ns in place-02.
 
 Ports
    The port delays are fixed at 120 MHz and kept as the same share of the
@@ -513,11 +584,14 @@ Verification
 
 The specification and the reference model come before the RTL. The model in
 ``model/`` follows the interface document at transaction level and predicts
-the member commands and the hd beats of a command and completion sequence.
+the member commands and the hd beats of a command and completion sequence. It
+passes its 770 hand-worked cases (Models note, Results). Its rules for the LBA
+limit and for base plus size predate the RTL fixes of the design review and
+are not yet brought in line.
 
-Two Murphi models check the slot protocol before its RTL is written. They are
-run by ``make model``, outside CI. A model that runs past five minutes is cut
-down, and what it leaves out is listed here.
+Two Murphi models checked the slot protocol before its RTL was written. They
+are run by ``make model``, outside CI. A model that runs past five minutes is
+cut down, and what it leaves out is listed here.
 
 * The slot model follows the messages: issue, completion beats out of order or
   with an old epoch, drop, timeout, retire, epoch flush, release and free. An
@@ -527,13 +601,18 @@ down, and what it leaves out is listed here.
 
 Both check ownership of slots, data, host order and deadlock at the smallest
 size at which requests collide. They leave out the geometry, the detector, the
-counters and the full 8-beat burst length. Every counterexample becomes a
-directed case in ``tests/cases/``.
+counters and the full 8-beat burst length. The slot model explores
+27.7 million states and the staging model 357,497 (Models note, Results).
+Each counterexample is kept behind a named constant of its model, and the
+Viterbo-SPE design review lists the fix and the test of each one. The staging
+RTL resolves a fill that meets a drop by its own rule, which the staging model
+does not check yet.
 
-The self-checking top-level testbench is written from this specification by an
-engineer other than the RTL's author. Its member-disk and XOR-engine model
-stores data per member address with real parity, so a wrong member or parity
-position gives wrong data.
+The self-checking top-level testbench is written from the interface document.
+Its member-disk model derives every member's content from the geometry with
+real P and Q, and its XOR-engine model answers rebuild groups, so a wrong
+member, address or parity position gives wrong data. It also checks the
+counters against the ranges that its own model expects.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -542,37 +621,50 @@ position gives wrong data.
    * - Run
      - Content
    * - workload
-     - Sustained sequential reads on several volumes. Prints
+     - Sustained sequential reads on a RAID 6 volume. Prints
        ``FIGURE host_beats_per_cycle`` over data beats only, which must be at
-       least 0.9, and gives the activity for power
+       least 0.9
    * - geometry
-     - RAID 5 and 6, every member count and chunk shift, parity rotation and
-       member addresses against the parity-true member model
+     - RAID 5 and 6 with 3 to 16 members and chunk shifts 0, 2 and 7, a volume
+       at the top of the base range and a stream up to the LBA limit, against
+       the parity-true member model
    * - degraded
-     - Failed data, P and Q members, rebuild groups, failed member written
-       after a request was mapped
+     - Failed data, P and Q members, rebuild groups, a volume rewrite after a
+       header was sent and while requests wait behind it, and while the mapper
+       holds a request
    * - config
-     - Every register and volume index, write then read order, refused and
-       read-only writes, unused spaces, reserved opcodes
+     - Every register and volume index, register widths, refused geometries
+       including base plus size past 2^25 units, ignored writes, unused spaces,
+       reserved opcodes, reads of inactive volumes, confirm count 0
    * - streams
-     - ``STREAM_ENTRIES`` + 1 streams, random reads mixed into streams, ageing,
-       confirmation, equal next LBAs, volume writes before and after a header
+     - ``STREAM_ENTRIES`` + 1 streams with random reads mixed in, ageing and the
+       replacement of aged entries, pending entries closed by a volume write
    * - backpressure
-     - Random and long ``hd_ready`` and ``mc_ready`` low, link stability,
-       release latency under stripe-table conflicts
+     - Random and long ``hd_ready`` and ``mc_ready`` low, config reads behind a
+       stalled hd, an epoch write while a command waits in the mc register
    * - faults
-     - Dropped beats, bad tags, out-of-order and interleaved bursts, a silent
-       member, head timeout, recovery by an epoch write
+     - Wrong epochs, out-of-order beats, bursts for slots not in flight, a
+       dropped beat and a silent member ended by the head timeout, recovery of
+       every slot by an epoch write, an epoch write inside a request, a slot
+       refilled after a flush, a retired head slot returned by its late burst
    * - reset
-     - Reset in mid-traffic, an access in the first cycle after it, stale
-       bursts before and after the first epoch write
+     - Reset in mid-traffic, commands and stale beats in the first cycle after
+       it, stale bursts before and after the first epoch write
    * - volume_end
-     - Prefetch up to the volume size, size 0, volume disabled while streams
-       run
+     - Prefetch up to the volume size on three volumes and up to the LBA limit,
+       register 15 counted once per stopped stream
    * - rebuild_large
      - Degraded RAID 5 with n = 3 and k = 7, a stripe larger than the staging
        buffer
 
-A four-state simulation checks that no control output is unknown after reset,
-and a scan shift simulation runs through every chain. Counter saturation is
-not reached in simulation.
+All ten runs pass in the bench check of the sign-off command on commit
+c4b2373, and the workload run gives ``FIGURE host_beats_per_cycle`` 0.9995.
+The mutant check of the sign-off command caught 22 of 30 mutants on that
+commit. With the sections added to the streams and faults runs in commit
+72f4291, all ten runs still pass, the workload figure is unchanged, and the
+check catches 27 of 30 mutants (90%, against a limit of 85%) and 19 of 20 in
+control logic (95%, limit 70%). Coverage is not yet measured.
+
+A four-state simulation that shows no control output unknown after reset and a
+scan shift simulation through every chain are planned and not yet run.
+Counter saturation is not reached in simulation.
