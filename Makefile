@@ -18,12 +18,15 @@ help:
 	@echo "bench       sign-off of lock, design and bench"
 	@echo "early       early constraint check on the CI placement"
 	@echo "model       protocol models and reference model test"
+	@echo "scan-shift  shift simulation through every scan chain"
+	@echo "xcheck      four-state run: no control output unknown after reset"
 	@echo "ci          everything CI runs"
 	@echo "signoff     the full sign-off run"
 
 include $(sort $(wildcard tools/*.mk))
 include $(wildcard model/model.mk)
 include flow/checks.mk
+include scripts/checks.mk
 
 # SIGN-OFF GROUPS
 bench:

@@ -38,6 +38,12 @@ step floorplan-bad-input make check-floorplan-fails
 step equivalence make eq
 step early make early
 
+# SCAN AND FOUR-STATE CHECKS
+step scan-shift make scan-shift
+step scan-shift-bad-input make scan-shift-fails
+step xcheck make xcheck
+step xcheck-bad-input make xcheck-fails
+
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
 fi
