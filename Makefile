@@ -5,7 +5,7 @@ PDK     := /opt/pdk/ihp-sg13g2/libs.ref
 CONFIG  := signoff/$(TOP).toml
 JOBS    ?= 8
 
-.PHONY: all help bench mutants early signoff ci clean
+.PHONY: all help bench mutants function early signoff ci clean
 
 all: place
 
@@ -16,6 +16,7 @@ help:
 	@echo "ci-flow     the CI flow through global placement"
 	@echo "eq          equivalence of the CI flow's netlist with the RTL"
 	@echo "bench       sign-off of lock, design and bench"
+	@echo "function    bench, coverage and mutants, as CI runs them"
 	@echo "early       early constraint check on the CI placement"
 	@echo "model       protocol models and reference model test"
 	@echo "scan-shift  shift simulation through every scan chain"
@@ -34,6 +35,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early

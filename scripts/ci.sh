@@ -29,7 +29,7 @@ step tools make -s tools-present
 
 # FUNCTION
 step model make model-test
-step bench make mutants
+step function make function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow

@@ -369,6 +369,7 @@ module viterbo_spe_tb;
     bit     dead;
     int     requests;
     longint first_lba;
+    int     flush_epoch;               // epoch of the flush that closed the entry, else -1
   } entry_t;
   entry_t entries [STREAM_ENTRIES];
   entry_t closed [$];
@@ -511,6 +512,7 @@ module viterbo_spe_tb;
   function automatic void close_entries(int volume);
     for (int index = 0; index < STREAM_ENTRIES; index++) begin
       if (entries[index].valid && (volume < 0 || entries[index].volume == volume)) begin
+        entries[index].flush_epoch = (volume < 0 && epoch != previous_epoch) ? epoch : -1;
         closed.push_back(entries[index]);
         entries[index].valid = 0;
       end
@@ -911,6 +913,12 @@ module viterbo_spe_tb;
       ok = 0;
       if (lba == closed[index].prefetch_end && closed[index].confirmed_cycle >= 0) ok = 1;
       if (confirmed_end.exists(key) && lba >= closed[index].prefetch_end) ok = 1;
+      // The flush clears every offer and descriptor, and the issuer takes the
+      // new epoch at the flush, so no command with that epoch maps a stream
+      // that the flush closed.
+      if (ok && closed[index].flush_epoch == requests[request_index].epoch)
+        fail($sformatf("request for volume %0d at LBA %0d with epoch %0d maps a stream closed by that flush",
+                       volume, lba, requests[request_index].epoch));
       if (ok) begin
         closed[index].prefetch_end = requests[request_index].end_lba;
         requests[request_index].stream_id = closed[index].stream_id;
@@ -1962,6 +1970,7 @@ module viterbo_spe_tb;
     wait_quiet();
     config_write(1, 1, 16'hFFFF);
     closing_entry();
+    table_port_contention();
     finish_test();
   endtask
 
@@ -2001,6 +2010,36 @@ module viterbo_spe_tb;
     // Every entry is free again, so exactly one of these reads is not tracked.
     for (int index = 0; index <= STREAM_ENTRIES; index++) host_read(0, 30000 + 1000 * index, 1);
     wait_quiet();
+  endtask
+
+  // Config commands take the volume table port from a mapper request that is
+  // waiting for its grant, so reads and writes of the table go between the
+  // stream reads. The rewrite of volume 0 first frees the entries.
+  task automatic table_port_contention();
+    volume_word_t spare_word;
+    write_volume(0, make_volume(0, 3, 0, 'h10, 2));
+    config_write(1, 3, 8);
+    spare_word = make_volume(0, 4, 1, 'h200, 2);
+    for (int stream = 0; stream < 4; stream++) set_stream(stream, stream, 40000 + 5000 * stream, 2);
+    for (int round = 0; round < 24; round++) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        host_read(stream_volume[stream], stream_lba[stream], stream_length[stream]);
+        stream_lba[stream] += stream_length[stream];
+        config_read(0, stream);
+        if ((round + stream) % 3 == 0) write_volume(20 + stream, spare_word);
+      end
+      tick(random_range(0, 12));
+    end
+    wait_quiet();
+    for (int stream = 0; stream < 4; stream++) begin
+      bit tracked;
+      tracked = 0;
+      for (int index = 0; index < STREAM_ENTRIES; index++)
+        if (entries[index].valid && entries[index].volume == stream && entries[index].requests > 0) tracked = 1;
+      if (!tracked) fail($sformatf("stream on volume %0d not prefetched while the table port was shared", stream));
+    end
+    for (int volume = 20; volume < 24; volume++) config_read(0, volume);
+    wait_quiet(50);
   endtask
 
   // BACK-PRESSURE RUN
@@ -2149,6 +2188,29 @@ module viterbo_spe_tb;
     wait_quiet();
   endtask
 
+  // The epoch write follows a stream's first read by 0 to 11 cycles, so that
+  // its flush meets the mapper between the table request and the word. The
+  // random wait before each read varies the phase of the detector's offer scan.
+  task automatic flush_during_fetch(ref longint lba);
+    config_write(1, 0, 0);
+    for (int trial = 0; trial < 64; trial++) begin
+      lba += 1000 + random_range(0, 7);
+      tick(random_range(0, 11));
+      host_read(0, lba, 1 + trial % 4);
+      while (hc_queue.size() > 0) tick();
+      tick(trial % 12);
+      config_write(1, 5, 64'(epoch % 15 + 1));
+      wait_quiet();
+    end
+    config_write(1, 0, 2);
+    lba += 1000;
+    for (int read = 0; read < 6; read++) host_read(0, lba + read, 1);
+    wait_quiet();
+    foreach (requests[index])
+      if (requests[index].epoch == epoch && requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d (LBA %0d) not delivered after the flushes", index, requests[index].start_lba));
+  endtask
+
   // FABRIC FAULTS RUN
   task automatic test_faults();
     longint lba;
@@ -2238,6 +2300,7 @@ module viterbo_spe_tb;
     if (error_beats != errors_before + 1) fail("the epoch write did not end the open request with one error beat");
     for (int read = 4; read < 10; read++) host_read(0, lba + read, 1);
     wait_quiet();
+    flush_during_fetch(lba);
     slot_states();
     finish_test();
   endtask
