@@ -3,9 +3,11 @@
 from dataclasses import dataclass, field
 
 LBA_BITS = 42
-LBA_MASK = (1 << LBA_BITS) - 1
-NO_PREFETCH = LBA_MASK
+LBA_LIMIT = 1 << LBA_BITS
+LBA_MASK = LBA_LIMIT - 1
+NO_PREFETCH = LBA_MASK                 # prefetch end of a stopped stream
 UNIT_SECTORS = 32768
+UNIT_LIMIT = 1 << 25                   # base plus size, in units
 SLOTS_PER_SECTOR = 8
 BEATS_PER_SLOT = 8
 
@@ -60,6 +62,8 @@ def volume_write_accepted(word):
     if volume.members < (4 if volume.raid6 else 3):
         return False
     if volume.degraded and volume.failed >= volume.members:
+        return False
+    if volume.base + volume.size > UNIT_LIMIT:
         return False
     return True
 
@@ -172,7 +176,7 @@ class Request:
 
 def split_request(volume_number, volume, start_lba):
     start = locate(volume, start_lba)
-    end = stripe_end_lba(volume, start.stripe)
+    end = min(stripe_end_lba(volume, start.stripe), LBA_LIMIT)
     request = Request(volume_number, start_lba, end)
 
     lba = start_lba
@@ -209,12 +213,15 @@ def split_request(volume_number, volume, start_lba):
 
 
 def map_prefetch(volume, start_lba, active):
-    """Returns (request or None, new prefetch end)."""
+    """Returns (request or None, new prefetch end, register 15 counted)."""
     location = locate(volume, start_lba)
     if not active or not stripe_inside(volume, location.stripe):
-        return None, NO_PREFETCH
-    return split_request(0, volume, start_lba), \
-        stripe_end_lba(volume, location.stripe) & LBA_MASK
+        return None, NO_PREFETCH, True
+    request = split_request(0, volume, start_lba)
+    if request.end_lba == LBA_LIMIT:
+        return request, NO_PREFETCH, True
+    # A stripe ending at 2^42 - 1 writes back the stop mark without a count.
+    return request, request.end_lba, False
 
 
 # MEMBER COMMAND AND COMPLETION TAG
@@ -258,7 +265,7 @@ class Offer:
 
 
 class StreamDetector:
-    def __init__(self, entries=16, confirm=2, age_limit=16, depth=2048):
+    def __init__(self, entries=12, confirm=2, age_limit=16, depth=2048):
         self.entries = [Entry() for _ in range(entries)]
         self.confirm = confirm
         self.age_limit = age_limit
@@ -319,6 +326,7 @@ class StreamDetector:
                 and entry.hits >= self.confirm
                 and not entry.pending
                 and not entry.closing
+                and entry.prefetch_end != NO_PREFETCH
                 and entry.prefetch_end < entry.next_lba + self.depth)
 
     def scan(self):

@@ -164,13 +164,14 @@ def check_commands(check):
 
 def check_prefetch(check):
     fields = ["raid6", "members", "chunk_shift", "base", "size", "start",
-              "active", "issued", "end"]
+              "active", "issued", "end", "counted"]
     for where, row in rows("prefetch.csv", fields):
-        request, end = spe.map_prefetch(volume_of(row), number(row["start"]),
-                                        bool(number(row["active"])))
+        request, end, counted = spe.map_prefetch(
+            volume_of(row), number(row["start"]), bool(number(row["active"])))
         check.equal(where, "issued", request is not None,
                     bool(number(row["issued"])))
         check.equal(where, "end", end, number(row["end"]))
+        check.equal(where, "counted", counted, bool(number(row["counted"])))
 
 
 # STREAM DETECTOR

@@ -16,6 +16,7 @@ const
 
   -- Setting any of these to false gives a counterexample.
   FRESH_EPOCH: true;               -- a written epoch has no command left in the fabric
+  ISSUE_HELD_TO_FLUSH: true;       -- issue stops at the epoch write and takes the epoch at the flush
   IDLE_BEFORE_PUSH: true;          -- staging sees idle before the free list gets the slot
   TRACK_EVERY_BEAT: true;          -- every received beat moves the burst tracker
 
@@ -55,8 +56,10 @@ type
 
 var
   -- SOFTWARE AND CONFIGURATION
-  epoch: epoch_t;
+  epoch: epoch_t;                  -- register 5
+  issue_epoch: epoch_t;            -- taken by the issuer at the flush
   issue_enable: boolean;
+  flush_pending: boolean;
   epoch_writes: 0..EPOCH_WRITES;
   resets: 0..RESETS;
   lost_beats: 0..LOST_BEATS;
@@ -245,7 +248,9 @@ end;
 startstate "reset"
 begin
   epoch := 0;
+  issue_epoch := 0;
   issue_enable := false;
+  flush_pending := false;
   epoch_writes := 0;
   resets := 0;
   lost_beats := 0;
@@ -311,7 +316,7 @@ begin
 
   mc.valid := true;
   mc.slot := s;
-  mc.epoch := epoch;
+  mc.epoch := issue_epoch;
   mc.token := next_token;
   next_token := (next_token + 1) % TOKENS;
 end;
@@ -373,7 +378,7 @@ end;
 -- REORDER
 
 rule "release head slot"
-  live > 0 & !skipping & state[positions[head].slot] = FILLED
+  !flush_pending & live > 0 & !skipping & state[positions[head].slot] = FILLED
   & !idle_message.valid & !push_message.valid
 ==>
 var p: position_entry_t;
@@ -404,7 +409,7 @@ begin
 end;
 
 rule "end request with error beat"
-  live > 0 & !skipping
+  !flush_pending & live > 0 & !skipping
   & (header_sent | state[positions[head].slot] != FILLED)
 ==>
 begin
@@ -421,7 +426,7 @@ begin
 end;
 
 rule "skip position"
-  live > 0 & skipping & !drop_message.valid
+  !flush_pending & live > 0 & skipping & !drop_message.valid
 ==>
 var p: position_entry_t;
 begin
@@ -484,9 +489,28 @@ end;
 
 -- SOFTWARE
 
+-- From the write to the flush, completions are checked against the new
+-- epoch, and nothing new is released, skipped or ended.
 ruleset e: epoch_t do
 rule "epoch write"
-  epoch_writes < EPOCH_WRITES & (!FRESH_EPOCH | !epoch_outstanding(e))
+  epoch_writes < EPOCH_WRITES & !flush_pending
+  & (!FRESH_EPOCH | !epoch_outstanding(e))
+==>
+begin
+  epoch := e;
+  if ISSUE_HELD_TO_FLUSH then
+    issue_enable := false;
+  else
+    issue_epoch := e;
+    issue_enable := true;
+  end;
+  flush_pending := true;
+  epoch_writes := epoch_writes + 1;
+end;
+end;
+
+rule "flush"
+  flush_pending
 ==>
 begin
   if header_sent then
@@ -494,10 +518,9 @@ begin
     host_in_request := false;
   end;
   clear_control();
-  epoch := e;
+  issue_epoch := epoch;
   issue_enable := true;
-  epoch_writes := epoch_writes + 1;
-end;
+  flush_pending := false;
 end;
 
 rule "block reset"
@@ -506,7 +529,9 @@ rule "block reset"
 begin
   clear_control();
   epoch := 0;
+  issue_epoch := 0;
   issue_enable := false;
+  flush_pending := false;
   mc.valid := false;
   undefine mc.slot;
   undefine mc.epoch;
