@@ -190,18 +190,25 @@ notes list it (Software obligations).
        at the earliest.
      - assertion in ``spe_staging`` that an allocated slot is idle, in every
        run. Immediate reuse with one free slot: no test yet
-   * - ``DROP_WAITS_FOR_FILL``
+   * - ``FILL_MEETS_DROP``
      - The head moves to a slot whose beat 7 is still in the write path. The
        lookup shows in flight, the skip drop retires the slot as beat 7 lands,
        and a retired slot becomes filled with no position owning it.
-     - The model holds ``drop_ready`` low while the last beat is on its way.
-       The RTL instead applies a completion to the slot state after the latest
-       bank write of beat 7, and a fill that meets a drop, or reaches a slot
-       retired since beat 0, sets the slot idle with one push.
+     - The RTL applies a completion to the slot state after the latest bank
+       write of beat 7, and a fill that meets a drop, or reaches a slot
+       retired since beat 0, sets the slot idle with one push. The staging
+       model checks this rule (constant ``FILL_MEETS_DROP``).
      - faults (head timeouts on a dropped beat, a silent member and a held
        head slot that its late burst returns). The timeout swept across beat 7
-       of the head slot: no test yet. The staging model does not check the
-       RTL's rule yet
+       of the head slot: no test yet
+   * - ``ISSUE_HELD_TO_FLUSH``
+     - Issue left on between an epoch write and its flush sends a command with
+       the new epoch for a slot that the flush recycles, and the reused slot
+       releases the old request's data.
+     - Issue stops at the epoch write and restarts at the flush, where the
+       issuer takes the new epoch.
+     - faults and backpressure, where a slot reissued while its previous burst
+       is outstanding fails the bench
    * - LBA limit
      - Reference model, RAID 5, n = 16, k = 7, start LBA 2^42 - 1: the stripe
        ends at LBA 4,398,046,512,000, the 42-bit write-back gives 896, and

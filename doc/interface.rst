@@ -424,7 +424,7 @@ LBA 2^42 with the chunk that ends there. The entry's prefetch end is set to
 2^42 - 1, and register 15 counts the stop once, as it counts a stop at the
 volume size.
 
-A stripe can also end exactly at LBA 2^42 - 1 (chunk shift 0 with 3, 7 or 9
+A stripe can also end exactly at LBA 2^42 - 1 (chunk shift 0 with 7 or 9
 data members, for example). Its end then equals the stop mark, so the stream
 stops there without a count, and the last sector of the LBA space is not
 prefetched.

@@ -585,9 +585,8 @@ Verification
 The specification and the reference model come before the RTL. The model in
 ``model/`` follows the interface document at transaction level and predicts
 the member commands and the hd beats of a command and completion sequence. It
-passes its 770 hand-worked cases (Models note, Results). Its rules for the LBA
-limit and for base plus size predate the RTL fixes of the design review and
-are not yet brought in line.
+passes its 877 hand-worked cases (Models note, Results), including the stop at
+the top of the LBA space and the base-plus-size refusal.
 
 Two Murphi models checked the slot protocol before its RTL was written. They
 are run by ``make model``, outside CI. A model that runs past five minutes is
@@ -602,11 +601,11 @@ cut down, and what it leaves out is listed here.
 Both check ownership of slots, data, host order and deadlock at the smallest
 size at which requests collide. They leave out the geometry, the detector, the
 counters and the full 8-beat burst length. The slot model explores
-27.7 million states and the staging model 357,497 (Models note, Results).
+28.5 million states and the staging model 3.47 million (Models note, Results).
 Each counterexample is kept behind a named constant of its model, and the
 Viterbo-SPE design review lists the fix and the test of each one. The staging
-RTL resolves a fill that meets a drop by its own rule, which the staging model
-does not check yet.
+model follows the RTL register by register, including its rule for a fill that
+meets a drop.
 
 The self-checking top-level testbench is written from the interface document.
 Its member-disk model derives every member's content from the geometry with
@@ -663,8 +662,10 @@ The mutant check of the sign-off command caught 22 of 30 mutants on that
 commit. With the sections added to the streams and faults runs in commit
 72f4291, all ten runs still pass, the workload figure is unchanged, and the
 check catches 27 of 30 mutants (90%, against a limit of 85%) and 19 of 20 in
-control logic (95%, limit 70%). Coverage is not yet measured.
+control logic (95%, limit 70%). With the sections added in commit a8c6a36 the
+runs reach 99.8% of RTL lines and 99.6% of branches in the coverage check.
 
-A four-state simulation that shows no control output unknown after reset and a
-scan shift simulation through every chain are planned and not yet run.
+A four-state simulation keeps hc_ready, hd_valid and mc_valid known from reset
+on, and a scan shift simulation passes patterns through all eight chains of the
+placed netlist (``make xcheck``, ``make scan-shift``, both in CI).
 Counter saturation is not reached in simulation.
