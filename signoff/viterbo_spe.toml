@@ -52,6 +52,17 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer so that the reset is controlled from the pin during scan"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["mc_data[0]", "mc_data[1]"]
+reason = "spare bits of the member command, zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["hc_data[64]", "hc_data[65]", "hc_data[66]", "hc_data[67]", "hc_data[68]", "hc_data[69]", "hc_data[70]", "hc_data[71]", "hc_data[72]", "hc_data[73]", "hc_data[74]", "hc_data[75]", "hc_data[76]", "hc_data[77]", "hc_data[78]", "hc_data[79]", "hc_data[90]", "hc_data[91]", "hc_data[92]", "hc_data[93]"]
+reason = "reserved bits of the host command, which the interface ignores"
+
 # POWER
 [power]
 workload = "test=workload"
