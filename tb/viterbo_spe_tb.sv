@@ -192,10 +192,16 @@ module viterbo_spe_tb;
   localparam int FAULT_ORDER = 2;
   localparam int FAULT_DROP_BEAT = 3;
   localparam int FAULT_INJECT = 4;
+  localparam int FAULT_SPLIT = 5;        // beat 0, then the rest once split_release is set
+  localparam int FAULT_LOSE_FIRST = 6;   // beat 0 lost
 
   // Margin for the detector and front-end pipelines when the bench reasons
   // about the time a command took effect inside the block.
   localparam int PIPE_MARGIN = 16;
+
+  // Offsets of beat 7 from the head timeout swept by the faults run
+  localparam int SWEEP_LOW = -8;
+  localparam int SWEEP_HIGH = 3;
 
   // PORTS
   logic        clk_core;
@@ -312,6 +318,8 @@ module viterbo_spe_tb;
     longint cycle;
   } volume_event_t;
   volume_event_t volume_writes [$];
+  int          pinned_index;         // register whose next read-back must equal pinned_value
+  longint      pinned_value;
 
   function automatic logic [63:0] register_mask(int index);
     case (index)
@@ -418,6 +426,7 @@ module viterbo_spe_tb;
 
   function automatic bit entry_offerable(int index);
     return entries[index].valid && !entries[index].dead && entries[index].hits >= confirm_count() &&
+           entries[index].prefetch_end != PREFETCH_END_DEAD &&
            entries[index].prefetch_end < entries[index].next_lba + prefetch_depth();
   endfunction
 
@@ -624,6 +633,9 @@ module viterbo_spe_tb;
   bit     replay_stale;
   bit     replay_stale_on_reset;
   bit     fabric_during_reset;
+  bit     hold_others;              // hold every burst but the split and lose-first ones
+  bit     split_release;
+  int     lose_first_slot;          // the next command for this slot loses beat 0
 
   // HOST SIDE DRIVERS
   logic [95:0] hc_queue [$];
@@ -702,6 +714,7 @@ module viterbo_spe_tb;
   // FABRIC RESPONSES
   function automatic bit response_held(response_t response);
     if (response.stale || response.position < 0) return 0;
+    if (hold_others && response.fault != FAULT_SPLIT && response.fault != FAULT_LOSE_FIRST) return 1;
     if (hold_all) return 1;
     if (hold_position_high >= 0 && response.position >= hold_position_low && response.position <= hold_position_high)
       return 1;
@@ -738,6 +751,10 @@ module viterbo_spe_tb;
       fault_countdown--;
       if (fault_countdown == 0) response.fault = fault_kind;
     end
+    if (slot == lose_first_slot) begin
+      response.fault = FAULT_LOSE_FIRST;
+      lose_first_slot = -1;
+    end
     responses.push_back(response);
   endfunction
 
@@ -768,6 +785,12 @@ module viterbo_spe_tb;
       burst_order[6] = 7;
       burst_length = 7;
       count_event(12, 1, 2);
+    end else if (response.fault == FAULT_LOSE_FIRST) begin
+      for (int beat = 0; beat < 7; beat++) burst_order[beat] = beat + 1;
+      burst_length = 7;
+      count_event(12, 7, 7);
+    end else if (response.fault == FAULT_SPLIT) begin
+      count_event(12, 7, 7);
     end else if (response.fault == FAULT_WRONG_EPOCH || response.fault == FAULT_INJECT) begin
       count_event(12, 8, 8);
     end else if (!response.stale && response.position >= 0) begin
@@ -784,10 +807,11 @@ module viterbo_spe_tb;
     response_t retry;
     burst_active = 0;
     if (burst.stale || burst.position < 0) return;
-    if (burst.fault == FAULT_NONE) begin
+    if (burst.fault == FAULT_NONE || burst.fault == FAULT_SPLIT) begin
       positions[burst.position].done_cycle = cycle;
       return;
     end
+    if (burst.fault == FAULT_LOSE_FIRST) return;
     retry = burst;
     retry.fault = FAULT_NONE;
     if (burst.fault == FAULT_DROP_BEAT) begin
@@ -837,6 +861,7 @@ module viterbo_spe_tb;
       end
     end
     if (!burst_active) return;
+    if (burst.fault == FAULT_SPLIT && burst_sent == 1 && !split_release) return;
     if (burst_sent > 0 && burst_idle_percent > 0 && random_range(0, 99) < burst_idle_percent) return;
     begin
       int beat;
@@ -887,7 +912,8 @@ module viterbo_spe_tb;
     for (int index = 0; index < STREAM_ENTRIES; index++) begin
       longint key;
       bit ok;
-      if (!entries[index].valid || entries[index].volume != volume || entries[index].dead) continue;
+      if (!entries[index].valid || entries[index].volume != volume || entries[index].dead ||
+          entries[index].prefetch_end == PREFETCH_END_DEAD) continue;
       key = end_key(entries[index].stream_id, lba);
       ok = 0;
       if (lba == entries[index].prefetch_end && entries[index].confirmed_cycle >= 0 &&
@@ -900,6 +926,11 @@ module viterbo_spe_tb;
         requests[request_index].stream_open = entries[index].open_cycle;
         entries[index].prefetch_end = requests[request_index].end_lba;
         entries[index].requests++;
+        if (requests[request_index].end_lba == LBA_LIMIT) begin
+          entries[index].prefetch_end = PREFETCH_END_DEAD;
+          entries[index].dead = 1;
+          count_event(15, 1, 1);
+        end
         evaluate_entry(index);
         return 1;
       end
@@ -908,7 +939,7 @@ module viterbo_spe_tb;
     for (int index = closed.size() - 1; index >= 0; index--) begin
       longint key;
       bit ok;
-      if (closed[index].volume != volume || closed[index].dead) continue;
+      if (closed[index].volume != volume || closed[index].dead || closed[index].prefetch_end == PREFETCH_END_DEAD) continue;
       key = end_key(closed[index].stream_id, lba);
       ok = 0;
       if (lba == closed[index].prefetch_end && closed[index].confirmed_cycle >= 0) ok = 1;
@@ -921,6 +952,7 @@ module viterbo_spe_tb;
                        volume, lba, requests[request_index].epoch));
       if (ok) begin
         closed[index].prefetch_end = requests[request_index].end_lba;
+        if (requests[request_index].end_lba == LBA_LIMIT) count_event(15, 1, 1);
         requests[request_index].stream_id = closed[index].stream_id;
         requests[request_index].stream_open = closed[index].open_cycle;
         return 1;
@@ -976,6 +1008,7 @@ module viterbo_spe_tb;
       request.volume = volume;
       request.start_lba = lba;
       request.end_lba = stripe_end(word, lba);
+      if (request.end_lba > LBA_LIMIT) request.end_lba = LBA_LIMIT;
       request.epoch = cmd_epoch;
       request.stream_id = -1;
       request.stream_open = 0;
@@ -1205,6 +1238,11 @@ module viterbo_spe_tb;
           expected.low = 64'(counter_min[index]);
           expected.high = 64'(counter_max[index]);
         end
+        if (space == 1 && index == pinned_index) begin
+          expected.low = 64'(pinned_value);
+          expected.high = 64'(pinned_value);
+          pinned_index = -1;
+        end
         readbacks.push_back(expected);
       end
       3: count_event(8, 1, 1);
@@ -1239,26 +1277,40 @@ module viterbo_spe_tb;
     bit     stale;
     bit     allowed;
     bit     required;
+    int     sure_writes;
+    int     open_writes;
     volume = int'(data[47:42]);
     lba = longint'(data[41:0]);
     stale = data[48];
     if (requests[index].volume != volume || requests[index].start_lba != lba)
       fail($sformatf("header volume %0d LBA %0d, expected request %0d volume %0d LBA %0d", volume, lba, index,
                      requests[index].volume, requests[index].start_lba));
+    // The generation has 4 bits, so the header is stale only when the number
+    // of writes between mapping and header is not a multiple of 16.
     allowed = 0;
-    required = 0;
+    sure_writes = 0;
+    open_writes = 0;
     foreach (volume_writes[write_index]) begin
       if (volume_writes[write_index].volume != volume) continue;
       if (volume_writes[write_index].cycle > requests[index].stream_open && volume_writes[write_index].cycle < header_cycle)
         allowed = 1;
       if (volume_writes[write_index].cycle > requests[index].first_mc &&
           volume_writes[write_index].cycle + PIPE_MARGIN < header_cycle && last_hd_stall < volume_writes[write_index].cycle)
-        required = 1;
+        sure_writes++;
+      else if (volume_writes[write_index].cycle > requests[index].stream_open && volume_writes[write_index].cycle < header_cycle)
+        open_writes++;
     end
+    required = 0;
+    if (open_writes == 0) required = sure_writes % 16 != 0;
+    else if (sure_writes + open_writes < 16) required = sure_writes > 0;
     if (stale && !allowed)
       fail($sformatf("stale header for volume %0d LBA %0d with no volume write since its stream opened", volume, lba));
+    if (stale && sure_writes > 0 && open_writes == 0 && sure_writes % 16 == 0)
+      fail($sformatf("stale header for volume %0d LBA %0d after %0d volume writes, which leave its generation unchanged",
+                     volume, lba, sure_writes));
     if (!stale && required)
-      fail($sformatf("header for volume %0d LBA %0d not stale after a volume write that followed its mapping", volume, lba));
+      fail($sformatf("header for volume %0d LBA %0d not stale after %0d volume writes that followed its mapping", volume,
+                     lba, sure_writes));
     requests[index].stale = stale;
     requests[index].state = REQ_OPEN;
     requests[index].header_cycle = header_cycle;
@@ -1809,7 +1861,58 @@ module viterbo_spe_tb;
     tick(200);
     config_write(1, 3, 12);
     hold_all = 0;
+    wait_quiet();
+    generation_wrap();
     finish_test();
+  endtask
+
+  // A request of volume 7 is mapped behind a request of volume 6 whose head
+  // slot is held, and volume 7 is written with its own word before the
+  // header. The 4-bit generation comes back to its value after 16 writes.
+  task automatic generation_wrap();
+    volume_word_t word;
+    int           counts [2];
+    longint       lba;
+    write_epoch(4);
+    config_write(1, 3, 1);
+    word = make_volume(0, 4, 1, 'h60, 2);
+    write_volume(6, make_volume(0, 3, 1, 'h70, 2));
+    write_volume(7, word);
+    enable_volumes(64'hC0);
+    counts = '{16, 15};
+    lba = 1001;
+    foreach (counts[trial]) begin
+      int     blocking;
+      int     waiting;
+      longint start;
+      hold_volume = 6;
+      hold_lba = 0;
+      blocking = requests.size();
+      for (int read = 0; read < 3; read++) host_read(6, lba + read, 1);
+      start = cycle;
+      while (!(requests.size() > blocking && cycle - last_mc_cycle > 50) && cycle - start < 3000) tick();
+      waiting = requests.size();
+      for (int read = 0; read < 3; read++) host_read(7, lba + read, 1);
+      while (!(requests.size() > waiting && cycle - last_mc_cycle > 50 && ready_responses() == 0 && !burst_active) &&
+             cycle - start < 6000) tick();
+      if (requests.size() != waiting + 1 || requests[waiting].volume != 7 || !requests[waiting].issue_done ||
+          requests[blocking].state == REQ_DONE || requests[waiting].state != REQ_WAITING) begin
+        fail($sformatf("generation trial %0d: no volume 7 request mapped behind a waiting head (%0d requests)", trial,
+                       requests.size() - blocking));
+        finish_run();
+      end
+      repeat (counts[trial]) write_volume(7, word);
+      while (hc_queue.size() > 0) tick();
+      tick(4 * PIPE_MARGIN);
+      hold_volume = -1;
+      wait_quiet();
+      if (requests[waiting].state != REQ_DONE || requests[waiting].stale != (counts[trial] % 16 != 0))
+        fail($sformatf("request mapped before %0d volume writes: state %0d, stale %0d, expected a whole request with stale %0d",
+                       counts[trial], requests[waiting].state, requests[waiting].stale, counts[trial] % 16 != 0));
+      $display("request mapped before %0d volume writes: header stale = %0d", counts[trial], requests[waiting].stale);
+      lba += 1000;
+    end
+    config_write(1, 3, 12);
   endtask
 
   // CONFIGURATION RUN
@@ -2211,6 +2314,210 @@ module viterbo_spe_tb;
         fail($sformatf("request %0d (LBA %0d) not delivered after the flushes", index, requests[index].start_lba));
   endtask
 
+  function automatic bit lose_first_queued();
+    foreach (responses[index])
+      if (responses[index].fault == FAULT_LOSE_FIRST) return 1;
+    return burst_active && burst.fault == FAULT_LOSE_FIRST;
+  endfunction
+
+  task automatic expect_register(int index, longint value);
+    wait_quiet(50);
+    pinned_index = index;
+    pinned_value = value;
+    config_read(1, index);
+    wait_quiet(50);
+  endtask
+
+  function automatic int slots_in_flight();
+    int count;
+    count = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot_position[slot] >= 0 && positions[slot_position[slot]].done_cycle < 0) count++;
+    return count;
+  endfunction
+
+  // The head slot receives beat 0 and is retired by the timeout. Every other
+  // burst is held, so its late beat 7 frees the only free slot and the next
+  // command takes it. That burst loses beat 0, and no beat may be accepted in
+  // between, because an accepted beat would move the burst tracker on.
+  task automatic reissue_after_retire();
+    longint start;
+    longint errors_before;
+    longint timeouts;
+    int     base;
+    int     split_slot;
+    int     reissued;
+    int     request;
+    wait_quiet();
+    timeouts = counter_max[13];
+    write_epoch(2);
+    config_write(1, 0, 2);
+    config_write(1, 3, 160);
+    config_write(1, 4, 2000);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    enable_volumes(64'h4);
+    hold_others = 1;
+    split_release = 0;
+    fault_kind = FAULT_SPLIT;
+    fault_countdown = 1;
+    base = positions.size();
+    errors_before = error_beats;
+    for (int read = 0; read < 3; read++) host_read(2, 4000 + read, 1);
+    start = cycle;
+    while (!(positions.size() >= base + SLOTS && cycle - last_mc_cycle > 200) && cycle - start < 3000) tick();
+    if (positions.size() != base + SLOTS)
+      fail($sformatf("%0d member commands after the flush with every burst held, expected %0d", positions.size() - base,
+                     SLOTS));
+    if (positions.size() <= base) finish_run();
+    split_slot = positions[base].slot;
+
+    // head request ended, its slots retired
+    while (error_beats == errors_before && cycle - start < 6000) tick();
+    request = positions[base].request;
+    if (requests[request].state != REQ_ABORTED || requests[request].beats != 0)
+      fail($sformatf("head request with beat 0 only did not end by the timeout (state %0d, %0d data beats)",
+                     requests[request].state, requests[request].beats));
+    tick(50);
+    if (positions.size() != base + SLOTS) fail("member command issued before any slot was returned");
+
+    // late beats 1 to 7, then the new burst without beat 0
+    lose_first_slot = split_slot;
+    split_release = 1;
+    start = cycle;
+    while (positions.size() == base + SLOTS && cycle - start < 300) tick();
+    if (positions.size() == base + SLOTS) begin
+      fail($sformatf("slot %0d not issued again after beat 7 of its retired burst", split_slot));
+      finish_run();
+    end
+    reissued = base + SLOTS;
+    if (positions[reissued].slot != split_slot)
+      fail($sformatf("command after the late beat 7 uses slot %0d, the only free slot is %0d", positions[reissued].slot,
+                     split_slot));
+    while (lose_first_queued() && cycle - start < 1000) tick();
+    tick(20);
+    hold_others = 0;
+    split_release = 0;
+    lose_first_slot = -1;
+
+    // the request of the reissued slot ends there by the timeout
+    request = positions[reissued].request;
+    start = cycle;
+    while ((requests[request].state == REQ_WAITING || requests[request].state == REQ_OPEN) && cycle - start < 40000) tick();
+    if (requests[request].state != REQ_ABORTED ||
+        requests[request].beats != (reissued - requests[request].first_pos) * 8)
+      fail($sformatf("request %0d with slot %0d reissued after a retire: state %0d, %0d data beats, expected an error beat after %0d",
+                     request, split_slot, requests[request].state, requests[request].beats,
+                     (reissued - requests[request].first_pos) * 8));
+    if (positions[reissued].delivered) fail($sformatf("slot %0d delivered without its beat 0", split_slot));
+    $display("slot %0d retired, freed by its late beat 7 and reissued at position %0d of request %0d, which ended after %0d data beats",
+             split_slot, reissued - requests[request].first_pos, request, requests[request].beats);
+    wait_quiet();
+    expect_register(13, timeouts + 2);
+    write_epoch(3);
+  endtask
+
+  // The head slot's burst is held and let go so that its beat 7 reaches the
+  // pins at a chosen offset from the timeout, one offset per trial. The
+  // request carries 16 slots, the other 15 already filled. No epoch write is
+  // made between the trials, so a slot lost to the collision shows in the
+  // final fill of the buffer.
+  task automatic timeout_across_fill();
+    localparam int TIMEOUT = 300;
+    volume_word_t word;
+    longint lba;
+    longint start;
+    int     offsets [$];
+    string  outcomes;
+    bit     window_delivered;
+    bit     window_ended;
+    wait_quiet();
+    write_epoch(4);
+    config_write(1, 0, 0);
+    config_write(1, 3, 1);
+    config_write(1, 4, TIMEOUT);
+    word = make_volume(0, 3, 0, 'h30, 4);
+    enable_volumes(64'h4);
+    offsets.push_back(-40);
+    for (int offset = SWEEP_LOW; offset <= SWEEP_HIGH; offset++) offsets.push_back(offset);
+    offsets.push_back(40);
+    outcomes = "";
+    window_delivered = 0;
+    window_ended = 0;
+    lba = 9001;
+    foreach (offsets[trial]) begin
+      int     head;
+      int     request;
+      longint first_mc;
+      longint beat_cycle;
+      bit     delivered;
+      write_volume(2, word);
+      head = positions.size();
+      hold_position_low = head;
+      hold_position_high = head;
+      host_read(2, lba, 1);
+      lba += 100;
+      start = cycle;
+      while (!(positions.size() >= head + 16 && cycle - last_mc_cycle > 4 && ready_responses() == 0 && !burst_active) &&
+             cycle - start < 2000) tick();
+      if (positions.size() != head + 16) begin
+        fail($sformatf("timeout trial %0d: %0d member commands, expected 16", trial, positions.size() - head));
+        finish_run();
+      end
+      request = positions[head].request;
+      first_mc = positions[head].issue_cycle;
+      if (cycle >= first_mc + TIMEOUT + offsets[trial] - 8)
+        fail($sformatf("timeout trial %0d: other slots filled too late to place beat 7", trial));
+      while (cycle < first_mc + TIMEOUT + offsets[trial] - 8) tick();
+      hold_position_high = -1;
+      start = cycle;
+      while ((requests[request].state == REQ_WAITING || requests[request].state == REQ_OPEN ||
+              positions[head].done_cycle < 0) && cycle - start < 2000) tick();
+      beat_cycle = positions[head].done_cycle;
+      delivered = requests[request].state == REQ_DONE && requests[request].beats == 128;
+      if (!delivered && !(requests[request].state == REQ_ABORTED && requests[request].beats == 0))
+        fail($sformatf("timeout trial %0d: request neither delivered whole nor ended before its data (state %0d, %0d data beats)",
+                       trial, requests[request].state, requests[request].beats));
+      if (!delivered && beat_cycle + 5 + 16 < first_mc + TIMEOUT)
+        fail($sformatf("timeout trial %0d: request ended although beat 7 came %0d cycles before the timeout", trial,
+                       first_mc + TIMEOUT - beat_cycle));
+      if (!delivered && requests[request].error_cycle > first_mc + TIMEOUT + 64 + 16)
+        fail($sformatf("timeout trial %0d: error beat %0d cycles after the first command, bound %0d", trial,
+                       requests[request].error_cycle - first_mc, TIMEOUT + 64));
+      if (delivered && beat_cycle > first_mc + TIMEOUT + 16)
+        fail($sformatf("timeout trial %0d: slot released although beat 7 came %0d cycles after the timeout", trial,
+                       beat_cycle - first_mc - TIMEOUT));
+      if (trial > 0 && trial < offsets.size() - 1) begin
+        outcomes = {outcomes, delivered ? "D" : "E"};
+        if (delivered) window_delivered = 1;
+        else window_ended = 1;
+      end
+      counter_max[12] += 8;
+      wait_quiet(100);
+    end
+    $display("head timeout against beat 7, offsets %0d to %0d: %s (D delivered, E error beat)", SWEEP_LOW, SWEEP_HIGH,
+             outcomes);
+    if (!window_delivered || !window_ended) fail("the timeout sweep did not cross the arrival of beat 7");
+
+    // every slot can still be in flight at once
+    config_write(1, 4, 0);
+    config_write(1, 0, 2);
+    config_write(1, 3, 200);
+    write_volume(2, word);
+    hold_all = 1;
+    for (int read = 0; read < 3; read++) host_read(2, lba + read, 1);
+    start = cycle;
+    while (!(cycle - last_mc_cycle > 300 && cycle - start > 400) && cycle - start < 20000) tick();
+    if (slots_in_flight() != SLOTS)
+      fail($sformatf("%0d slots in flight after the timeout sweep with every burst held, expected %0d", slots_in_flight(),
+                     SLOTS));
+    hold_all = 0;
+    wait_quiet();
+    foreach (requests[index])
+      if (requests[index].epoch == epoch && requests[index].start_lba >= lba && requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d (LBA %0d) not delivered after the timeout sweep", index, requests[index].start_lba));
+    config_write(1, 3, 16);
+  endtask
+
   // FABRIC FAULTS RUN
   task automatic test_faults();
     longint lba;
@@ -2302,6 +2609,8 @@ module viterbo_spe_tb;
     wait_quiet();
     flush_during_fetch(lba);
     slot_states();
+    reissue_after_retire();
+    timeout_across_fill();
     finish_test();
   endtask
 
@@ -2408,7 +2717,67 @@ module viterbo_spe_tb;
     if (last_end[0] != 65536 || last_end[1] != 98304 || last_end[2] != LBA_LIMIT)
       fail($sformatf("prefetch ended at LBA %0d, %0d and %0d, the volumes end at 65536, 98304 and %0d",
                      last_end[0], last_end[1], last_end[2], LBA_LIMIT));
+    lba_space_top();
     finish_test();
+  endtask
+
+  // RAID 5 with n = 8 and k = 0 has 7-sector stripes, and 2^42 - 1 is a
+  // multiple of 7. One stream runs into the stripe that ends at 2^42 - 1, the
+  // other starts at 2^42 - 1 in the stripe that crosses 2^42. Base plus size
+  // is exactly 2^25 units, and volume 4 is moved away so that the member
+  // ranges do not overlap.
+  task automatic lba_space_top();
+    localparam longint LAST = LBA_LIMIT - 1;
+    longint stops;
+    longint expected_start [$];
+    longint expected_end [$];
+    int     first;
+    int     found;
+    stops = counter_max[15];
+    write_volume(4, make_volume(1, 10, 2, 'h10, 1));
+    write_volume(5, make_volume(0, 8, 0, 'd14_380_470, 'd19_173_962));
+    enable_volumes(64'h3E);
+    config_write(1, 3, 64);
+    wait_quiet();
+
+    // whole stripes up to the one that ends at 2^42 - 1
+    first = requests.size();
+    for (int read = 0; read < 3; read++) host_read(5, LAST - 42 + read, 1);
+    wait_quiet();
+    expected_start = '{LAST - 39, LAST - 35, LAST - 28, LAST - 21, LAST - 14, LAST - 7};
+    expected_end = '{LAST - 35, LAST - 28, LAST - 21, LAST - 14, LAST - 7, LAST};
+    if (requests.size() - first != expected_start.size())
+      fail($sformatf("%0d requests up to LBA 2^42 - 1, expected %0d", requests.size() - first, expected_start.size()));
+    for (int index = first; index < requests.size() && index - first < expected_start.size(); index++) begin
+      int number;
+      number = index - first;
+      if (requests[index].volume != 5 || requests[index].start_lba != expected_start[number] ||
+          requests[index].end_lba != expected_end[number] ||
+          requests[index].npos != 8 * (expected_end[number] - expected_start[number]) ||
+          requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d: volume %0d LBA %0d to %0d, %0d slots, state %0d, expected LBA %0d to %0d", number,
+                       requests[index].volume, requests[index].start_lba, requests[index].end_lba, requests[index].npos,
+                       requests[index].state, expected_start[number], expected_end[number]));
+    end
+    expect_register(15, stops);
+
+    // the stopped stream is not offered again once next LBA + depth passes 2^42
+    first = requests.size();
+    for (int read = 0; read < 30; read++) host_read(5, LAST - 39 + read, 1);
+    wait_quiet();
+    if (requests.size() != first)
+      fail($sformatf("%0d requests after the stream stopped at LBA 2^42 - 1", requests.size() - first));
+    expect_register(15, stops);
+
+    // a request from 2^42 - 1 ends at 2^42 and counts one stop
+    for (int read = 0; read < 3; read++) host_read(5, LAST - 3 + read, 1);
+    wait_quiet();
+    found = requests.size() - first;
+    if (found != 1 || requests[first].start_lba != LAST || requests[first].end_lba != LBA_LIMIT ||
+        requests[first].npos != 8 || requests[first].state != REQ_DONE || requests[first].beats != 64)
+      fail($sformatf("%0d requests from LBA 2^42 - 1, expected one of 8 slots that ends at 2^42", found));
+    expect_register(15, stops + 1);
+    $display("stripe ending at 2^42 - 1 stopped without a count, stripe crossing 2^42 ended at 2^42 with one");
   endtask
 
   // REBUILD LARGER THAN THE STAGING BUFFER RUN
@@ -2486,6 +2855,11 @@ module viterbo_spe_tb;
     replay_stale = 0;
     replay_stale_on_reset = 0;
     fabric_during_reset = 0;
+    hold_others = 0;
+    split_release = 0;
+    lose_first_slot = -1;
+    pinned_index = -1;
+    pinned_value = 0;
     hc_gap_percent = 0;
     hd_mode = 0;
     mc_mode = 0;
