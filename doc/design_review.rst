@@ -180,8 +180,8 @@ notes list it (Software obligations).
        the stale tracker entry and fills the slot with the old bank 0 data.
      - The tracker takes the slot and next beat of every received beat, and
        only an accepted beat other than beat 7 arms it.
-     - faults (dropped, reordered and misdirected beats). Beat 0 lost on a
-       slot reissued after a retire: no test yet
+     - faults (dropped, reordered and misdirected beats, and a slot reissued
+       after a retire whose new burst loses beat 0)
    * - ``IDLE_BEFORE_PUSH``
      - A release pushes its slot to the free list before staging has set it
        idle, and the issuer allocates a slot that is still filled.
@@ -189,7 +189,8 @@ notes list it (Software obligations).
        bank 7 is read. The free list hands a pushed slot out one cycle later
        at the earliest.
      - assertion in ``spe_staging`` that an allocated slot is idle, in every
-       run. Immediate reuse with one free slot: no test yet
+       run. Immediate reuse with one free slot: faults (the reissued slot is
+       the only free one)
    * - ``FILL_MEETS_DROP``
      - The head moves to a slot whose beat 7 is still in the write path. The
        lookup shows in flight, the skip drop retires the slot as beat 7 lands,
@@ -199,8 +200,9 @@ notes list it (Software obligations).
        retired since beat 0, sets the slot idle with one push. The staging
        model checks this rule (constant ``FILL_MEETS_DROP``).
      - faults (head timeouts on a dropped beat, a silent member and a held
-       head slot that its late burst returns). The timeout swept across beat 7
-       of the head slot: no test yet
+       head slot that its late burst returns), and the head timeout swept
+       across the arrival of beat 7 in twelve trials, with all 512 slots in
+       flight afterwards
    * - ``ISSUE_HELD_TO_FLUSH``
      - Issue left on between an epoch write and its flush sends a command with
        the new epoch for a slot that the flush recycles, and the reused slot
@@ -216,8 +218,9 @@ notes list it (Software obligations).
        also found a stream ending exactly at 2^42 uncounted in register 15.
      - A request ends at LBA 2^42, its prefetch end is written back as
        2^42 - 1, and register 15 counts the stop once, as at the volume size.
-     - volume_end (a stream ending exactly at 2^42, register 15 read back). A
-       stripe that crosses 2^42: no test yet
+     - volume_end (a stream ending exactly at 2^42, a request from 2^42 - 1 to
+       2^42, a stripe ending at 2^42 - 1 with no count, register 15 read
+       back)
    * - 43-bit window
      - Reference model: with next LBA within the depth of 2^42, a prefetch end
        of 2^42 - 1 is still below next LBA + depth, so a stopped entry is
@@ -237,7 +240,7 @@ notes list it (Software obligations).
        bit.
      - Accepted. Software obligation: fewer than 16 volume writes to one
        volume while one of its requests is in flight.
-     - no test yet
+     - degraded (15 writes give stale = 1, exactly 16 give stale = 0)
    * - Retired slot without beat 7
      - A retired slot whose beat 7 is lost stays retired until the next epoch
        write.

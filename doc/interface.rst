@@ -686,7 +686,8 @@ on one address or resource.
    * - Volume write while the volume has requests mapped whose header is not
        yet sent
      - Their headers have stale = 1, and their data is read with the old
-       geometry
+       geometry. The 4-bit generation wraps, so after exactly 16 such writes
+       (or a multiple of 16) the header has stale = 0
    * - Volume write while a request of the volume has sent its header but not
        its last beat
      - The request ends with an error beat and register 14 counts it. Data
