@@ -13,6 +13,10 @@ help:
 	@echo "synth       synthesis netlist and cell count"
 	@echo "floorplan   floorplan, pins, power grid, scan flops"
 	@echo "place       placement through detailed placement"
+	@echo "cts         clock tree, with setup and hold repair"
+	@echo "route       global and detailed routing"
+	@echo "final       final database, DEF, netlist, SPEF and GDS"
+	@echo "clock-report skew, insertion delay and SRAM clock lead on the final layout"
 	@echo "ci-flow     the CI flow through global placement"
 	@echo "eq          equivalence of the CI flow's netlist with the RTL"
 	@echo "bench       sign-off of lock, design and bench"
@@ -42,7 +46,7 @@ function:
 early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
 
-signoff: place
+signoff: final
 	signoff run $(CONFIG) -j $(JOBS)
 
 clean:

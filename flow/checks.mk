@@ -30,3 +30,20 @@ layout-image: place
 	$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/pnr/layout_image.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/pnr/layout_image.log; exit 1; }
 	@echo "layout image in $(LAYOUT_IMAGE)"
+
+# CLOCK TREE CHECK
+# Skew and insertion at the port registers and the SRAM clock lead, on the
+# extracted final layout in the functional sign-off mode.
+CLOCK_DEF ?= $(BUILD)/pnr/final.def
+CLOCK_DIR := $(BUILD)/pnr/clock
+
+.PHONY: clock-report
+
+clock-report: $(CLOCK_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) CLOCK_DEF=$(abspath $(CLOCK_DEF)) \
+	CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt SDC_FILE=$(abspath constraints/$(TOP).sdc) \
+	RESULTS_DIR=$(abspath $(CLOCK_DIR)) REPORTS_DIR=$(abspath $(CLOCK_DIR)) \
+	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
+		|| { grep -v '^\[INFO' $(CLOCK_DIR)/clock_report.log | tail -n 30; exit 1; }
+	@grep -v '^\[' $(CLOCK_DIR)/clock_report.log | grep -v '^$$' | tail -n 22

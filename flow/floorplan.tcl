@@ -89,15 +89,15 @@ set pair_height [expr {2 * $bank_height + $pair_channel}]
 set staging_height [expr {2 * $pair_height + $pair_gap}]
 set staging_bottom [expr {$core_height - $staging_height}]
 set band_top [expr {$staging_bottom - $macro_halo}]
-set spine_left $bank_width
-set spine_right [expr {$bank_width + $spine_width}]
-set staging_right [expr {2 * $bank_width + $spine_width}]
+set spine_left [expr {$staging_left + $bank_width}]
+set spine_right [expr {$spine_left + $spine_width}]
+set staging_right [expr {$spine_right + $bank_width}]
 
 # STAGING BANKS
 # Each pair faces a shared channel: the lower bank is mirrored so that its
 # pins point north, the upper one keeps its pins south.
 set index 0
-foreach column_x [list 0 $spine_right] {
+foreach column_x [list $staging_left $spine_right] {
   foreach pair_y [list $staging_bottom [expr {$staging_bottom + $pair_height + $pair_gap}]] {
     place_sram [lindex $banks $index] $column_x $pair_y MX
     place_sram [lindex $banks [expr {$index + 1}]] $column_x \
@@ -108,10 +108,10 @@ foreach column_x [list 0 $spine_right] {
 
 # VOLUME TABLE
 lassign [macro_size $volume_table] volume_width volume_height
-place_sram $volume_table 0 [expr {$band_top - $volume_height}] R0
+place_sram $volume_table $staging_left [expr {$band_top - $volume_height}] R0
 
 # CONTROL FIELD
-set control_left [expr {$staging_right + 2 * $macro_halo}]
+set control_left [expr {$staging_right + $control_gap}]
 lassign [macro_size $reorder] reorder_width reorder_height
 lassign [macro_size $stripe_table] stripe_width stripe_height
 lassign [macro_size $free_list] free_width free_height
@@ -137,6 +137,33 @@ foreach channel [pair_channels] {
     $x1 [expr {$y1 + $macro_halo + $edge_register_depth}] \
     $x2 [expr {$y2 - $macro_halo - $edge_register_depth}]]
 }
+
+# CONTROL FIELD BLOCKAGES
+# Only the channels under the stripe table and the free list take cells. The
+# rest of the field, and the gap between it and the staging block, carry the
+# routes between these channels and the band, because the reorder macro and
+# the banks close Metal2 and Metal4 over their whole width.
+proc block_core_region {x1 y1 x2 y2} {
+  global core_margin_x core_margin_y
+  create_blockage -soft -region [list [expr {$core_margin_x + $x1}] [expr {$core_margin_y + $y1}] \
+    [expr {$core_margin_x + $x2}] [expr {$core_margin_y + $y2}]]
+}
+block_core_region $staging_right $staging_bottom $control_left $core_height
+set reorder_top [expr {$reorder_y + $reorder_height}]
+block_core_region [expr {$control_left + $reorder_width}] $reorder_y $core_width $core_height
+block_core_region [expr {$control_left + $stripe_width}] $reorder_top \
+  [expr {$control_left + $reorder_width}] $core_height
+block_core_region [expr {$control_left + $free_width}] [expr {$stripe_y + $stripe_height}] \
+  [expr {$control_left + $stripe_width}] $core_height
+block_core_region $control_left [expr {$free_y + $free_height}] \
+  [expr {$control_left + $free_width}] $core_height
+
+# As in the pair channels, the rows along the pin edge of the stripe table
+# and the free list are left to their registers.
+block_core_region $control_left $reorder_top [expr {$control_left + $stripe_width}] \
+  [expr {$stripe_y - $macro_halo - $edge_register_depth}]
+block_core_region $control_left [expr {$stripe_y + $stripe_height}] [expr {$control_left + $free_width}] \
+  [expr {$free_y - $macro_halo - $edge_register_depth}]
 
 save_stage 1_floorplan
 report_stage 1_floorplan

@@ -26,8 +26,10 @@ set macro_halo 20.0
 set pair_channel 120.0                  ;# between the facing banks of a pair
 set pair_gap 40.0                       ;# between the two pairs of a column
 set spine_width 180.0
+set staging_left 20.0                   ;# a route past the west banks and the volume table, clear of rows
+set control_gap 120.0                   ;# a route from the band up between staging and control field
 set control_channel 120.0               ;# under the stripe table and free list pins
-set edge_register_depth 30.0            ;# rows kept open along each bank's pin edge
+set edge_register_depth 30.0            ;# rows kept open along each macro pin edge
 
 # TRACKS
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -44,6 +46,10 @@ set max_routing_layer Metal5
 set top_supply_layer TopMetal1
 set unused_layers {TopMetal2}
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_least_setup_slack -0.1        ;# ns at the repair period, for detailed routing to start
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10                   ;# percent below the allowed ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID
 set rail_width 0.44
@@ -67,7 +73,20 @@ set scan_map {
 set reset_sync_pattern *reset_sync*
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.55
+set padded_register_pattern u_staging.state_*   ;# slot state flops, whose logic is padded
+set logic_padding 1                     ;# sites
+
+# CLOCK TREE
+set clock_name clk_core
+set cts_cluster_size 8                  ;# the Liberty fanout limit binds clock nets too
+set cts_max_skew 0.15
+set sram_clock_pin_names {A_CLK B_CLK}
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.5                 ;# ahead of the flops at the macro pins, slow corner
+set sram_clock_reach 900.0              ;# farthest tree driver from a macro's clock pins
+set sram_clock_tries 12
+set hold_margin 0.1                     ;# covers the SRAM input hold after extraction
 
 # REPORTS
 set detector_pattern u_stream_detect.entry* ;# the stream table registers
