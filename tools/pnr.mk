@@ -13,10 +13,13 @@ PNR_VIEWS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdc
 	$(PNR_PLATFORM)/setRC.tcl $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-.PHONY: floorplan place ci-flow pnr-inputs
+.PHONY: floorplan place cts route final ci-flow pnr-inputs
 
 floorplan: $(PNR_DIR)/4_grid.odb
 place: $(PNR_DIR)/6_place.odb
+cts: $(PNR_DIR)/7_cts.odb
+route: $(PNR_DIR)/9_route.odb
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 ci-flow: $(PNR_CI_DIR)/placed.def
 
 # A stage reruns when its stamp changes. The stamp holds the tool version,
@@ -56,6 +59,39 @@ pnr_stage_of = $(call pnr_stage,$1,$(call pnr_field,$2,1),$(call pnr_field,$2,2)
 pnr_stages = $(foreach stage,$2,$(eval $(call pnr_stage_of,$1,$(stage))))
 
 $(call pnr_stages,$(PNR_DIR),$(PNR_STAGES) 6_place:place:5_global)
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+PNR_REPORTING := flow/clock_arrival.tcl flow/summary.tcl
+pnr_inputs_7_cts = $(PNR_REPORTING)
+pnr_inputs_8_groute = $(PNR_REPORTING)
+pnr_inputs_final = $(PNR_REPORTING) $(PNR_PLATFORM)/rcx_patterns.rules
+$(call pnr_stages,$(PNR_DIR),7_cts:clock_tree:6_place 8_groute:global_route:7_cts \
+	9_route:detail_route:8_groute final:final:9_route)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+	@test -s $@
+
+# GDS MERGE
+# KLayout reads the final DEF with the LEFs and puts the cell and macro
+# layouts in place of their abstracts.
+GDS_TOOL ?= klayout
+PNR_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+	RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+pnr_view = $(firstword $(wildcard $(PNR_PLATFORM)/$2/$1.$2 $(PDK)/sg13g2_sram/$2/$1.$2))
+PNR_GDS_CELLS := $(PNR_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(PNR_SRAMS),$(call pnr_view,$(master),gds))
+PNR_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(PNR_SRAMS),$(call pnr_view,$(master),lef))
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
+	@echo "gds: merging $@"
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(GDS_TOOL) -b -zz -r flow/merge_gds.py -rd design=$(abspath $<) -rd output=$(abspath $@) \
+		-rd tech=$(PNR_PLATFORM)/sg13g2.lyt -rd layer_map=$(PNR_PLATFORM)/sg13g2.map \
+		-rd lefs="$(PNR_GDS_LEFS)" -rd cells="$(PNR_GDS_CELLS)" -rd top=$(TOP) \
+		> $(PNR_DIR)/logs/final_gds.log 2>&1 \
+		|| { rm -f $@; tail -n 30 $(PNR_DIR)/logs/final_gds.log; exit 1; }; \
+	echo "gds: done in $$(( $$(date +%s) - start )) s"
 
 # CI FLOW
 # Unconstrained endpoints, constraints that match nothing, illegal or
