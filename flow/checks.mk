@@ -11,7 +11,7 @@ check-floorplan: $(FLOORPLAN_DEF)
 	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/pnr/check_floorplan.log 2>&1 \
 		|| { grep -v '^\[INFO' $(BUILD)/pnr/check_floorplan.log; exit 1; }
-	grep -E '^(PASS|FAIL)|floorplan check' $(BUILD)/pnr/check_floorplan.log
+	grep -E '^(PASS|FAIL)|^outline|floorplan check' $(BUILD)/pnr/check_floorplan.log
 
 # A pin order with the host command bus on the west edge must be refused.
 check-floorplan-fails: $(FLOORPLAN_DEF)

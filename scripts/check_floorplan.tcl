@@ -87,6 +87,15 @@ if {$utilization < $utilization_low || $utilization > $utilization_high} {
 verdict utilization $misses [format "%.1f%% of a %.0f x %.0f um core" \
                                 $utilization [microns [$core dx]] [microns [$core dy]]]
 
+# OUTLINE
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+puts [format "outline die %.2f x %.2f um (%.4f mm2), core %.2f x %.2f um (%.4f mm2), core aspect %.3f" \
+        $die_width $die_height [expr {$die_width * $die_height * 1e-6}] \
+        $core_width $core_height [expr {$core_area * 1e-6}] [expr {$core_width / $core_height}]]
+
 # HALOS
 set misses {}
 if {$macro_halo < $least_halo} {
