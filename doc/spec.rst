@@ -371,14 +371,16 @@ so one load takes about 41 us at 25 MHz.
 Floorplan
 ---------
 
-The figures of this section are the current ones. They were recomputed from
-the netlist at first placement, and the outline is frozen at RTL freeze.
+The figures of this section were recomputed from the netlist at first
+placement and are frozen with the RTL (see RTL freeze below).
 
 The plan estimated 0.64 mm2 of standard cells. The netlist placed in run
 place-01 takes 0.857 mm2 at scan size, because it has about 43% more cells
 than planned. With 1.561 mm2 of macros this is 2.418 mm2, and a starting
 utilization of 53% gives a core of 4.562 mm2. At 1.6:1, rounded to sites and
-rows, this is 2,701.9 x 1,689.7 um (4.565 mm2, 53.0%).
+rows, the frozen netlist gives a core of 2,703.36 x 1,689.66 um (4.5678 mm2,
+aspect 1.600) and a die of 2,723.52 x 1,712.34 um (4.6636 mm2), as the
+floorplan check measures them on the routed base (run route-01).
 
 South band
    The band runs the full width from y = 0 to 635.6 um and holds all logic
@@ -389,7 +391,7 @@ South band
    The volume table sits on the band's north edge at the west end, pins south.
 
 Staging block
-   The staging block takes the north-west, x = 0 to about 1,750 um. It holds
+   The staging block takes the north-west, x = 20 to 1,769 um. It holds
    two columns of two facing bank pairs. In each pair the upper bank is R0
    (pins south) and the lower one MX (pins north), and both face a shared
    channel of about 120 um. A pair is 2 x 191.34 + 120 = 503 um high, and two
@@ -407,10 +409,14 @@ Spine
    1.2 mm west along the band.
 
 Control field
-   The north-east field is about 910 um wide. The reorder memory sits at its
-   foot in R0 with its pins south onto the band. The stripe table and the free
-   list are above it, each with a channel under its pins and a route down the
-   field's east side.
+   The north-east field starts at x = 1,899 um, 120 um east of the staging
+   block. The reorder memory sits at its foot in R0 with its pins south onto
+   the band. The stripe table and the free list are above it, each with a
+   channel under its pins. Soft blockages keep the rest of the field, the gap
+   to the staging block and the field's east side free of cells, so that the
+   buses between these channels and the band have room to run. A 40 um gap
+   left the buses only the space beside the reorder macro, and global routing
+   overflowed there (run route-01).
 
 .. list-table:: Macro orientation
    :header-rows: 1
@@ -578,6 +584,18 @@ Buses
    The band and spine buses get one register stage per 1.5 mm at most. The
    completion write bus (about 1.2 mm) has one.
 
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2f8c7db, the last commit that changed ``rtl/``.
+The full flow, the bench, coverage, mutants and the gate-level runs all use
+this RTL. The frozen netlist has 44,584 cells (41,105 without buffers) and
+8,132 flops, with ``STREAM_ENTRIES`` at 12. Its outline at 53% starting
+utilization and 1.6:1 is a core of 2,703.36 x 1,689.66 um (4.5678 mm2) in a
+die of 2,723.52 x 1,712.34 um (4.6636 mm2). Any later change of the RTL needs
+a reason from a report, a review or a failing test, and is recorded with it.
 
 Verification
 ------------

@@ -63,3 +63,12 @@ sign-off period and, in brackets, at the 8.33 ns repair target.
      - not run
      - 54% utilization
      - `place-03 <place-03.rst>`_
+   * - route-01
+     - routed base, GDS (RTL of 2f8c7db)
+     - +0.448 (+0.094), flow extraction
+     - 0
+     - +0.074 (fast)
+     - 10 tracks at global route
+     - 0 router violations
+     - 55.5% utilization
+     - `route-01 <route-01.rst>`_
