@@ -5,7 +5,7 @@ PDK     := /opt/pdk/ihp-sg13g2/libs.ref
 CONFIG  := signoff/$(TOP).toml
 JOBS    ?= 8
 
-.PHONY: all help bench mutants function early signoff ci clean
+.PHONY: all help bench mutants function early signoff signoff-scripts ci clean
 
 all: place
 
@@ -46,8 +46,16 @@ function:
 early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
 
+# The sign-off command, then the project's own checks on the same layout
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS)
+	$(MAKE) signoff-scripts
+
+signoff-scripts: final
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/pnr/final.def
+	$(MAKE) clock-report
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/pnr/final.v SCAN_STITCH_LOG=$(BUILD)/pnr/logs/5_global.log SCAN_DIR=$(BUILD)/scan_final
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(BUILD)/*
