@@ -72,3 +72,12 @@ sign-off period and, in brackets, at the 8.33 ns repair target.
      - 0 router violations
      - 55.5% utilization
      - `route-01 <route-01.rst>`_
+   * - signoff-01
+     - full sign-off run on route-01, both modes, every corner
+     - +0.202 (sign-off extraction, 8.6957 ns)
+     - 0
+     - +0.068
+     - not applicable
+     - 0 DRC, LVS clean
+     - 0.972 mm2 cells, 62.1 mW
+     - `signoff-01 <signoff-01.rst>`_

@@ -12,50 +12,46 @@ base closes at 115 MHz and a timing ECO raises it to 120 MHz.
 
 ## Targets and results
 
-Figures come from the RTL of commit `2f8c7db` and the runs named in `runs/`.
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup
-uncertainty. Nothing below is signed off yet.
+The 115 MHz base is signed off: the full sign-off run gave SIGNOFF PASS on the
+routed base (run signoff-01, RTL frozen at commit `2f8c7db`, layout from the
+flow at commit `a4cb7d8`). Timing is at the slow corner (1.08 V, 125 C) with
+5% OCV and 3% setup uncertainty; hold at the fast corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, base | 115 MHz (8.6957 ns) | WNS +0.453 ns after placement, ideal clocks | place-03 |
-| Clock, repair target | 8.33 ns | WNS +0.098 ns after placement | place-03 |
+| Clock, base | 115 MHz (8.6957 ns) | setup +0.202 ns, hold +0.068 ns, both modes | signoff-01 |
 | Clock, after ECO | 120 MHz (8.333 ns) | not run | |
-| Cells | about 31,000 (ceiling 62,000) | 44,584 (41,105 without buffers) | synthesis of place-03 |
-| SRAMs | 12 | 12 placed | place-03 |
-| Starting utilization | 53% | 53% at floorplan, 54% after placement | place-03 |
-| Outline | about 1.6:1 | core 2,701.9 x 1,689.7 um (1.60:1) | place-03 |
-| Detector loop | at most 6.5 ns at placement | 6.52 ns | place-03 |
-| Host data throughput | at least 0.9 data beats per cycle | 0.9995 | bench, workload run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutant check |
-| Static IR drop | 3% per rail | not run | |
-| Hold (fast corner) | 0 violations | not run | |
-| DRC, LVS | clean | not run | |
+| Cells | about 31,000 (ceiling 62,000) | 44,572 synthesized | signoff-01 |
+| SRAMs | 12 | 12 placed | route-01 |
+| Starting utilization | 53% | 53% at floorplan, 55.5% routed | route-01 |
+| Outline | about 1.6:1 | core 2,703.36 x 1,689.66 um (1.600), die 2,723.52 x 1,712.34 um | route-01 |
+| Host data throughput | at least 0.9 data beats per cycle | 0.9995 | signoff-01 |
+| Static IR drop | 3% per rail | 0.04% VDD, 0.04% VSS | signoff-01 |
+| DRC, LVS | clean | 0 markers, LVS clean | signoff-01 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | signoff-01 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | signoff-01 |
+| Power on the workload | | 62.1 mW | signoff-01 |
 
 ## Status
 
 Closed:
 
 - Specification, interface, review table and integration notes (`doc/`).
-- Reference model and its hand-worked cases, Murphi models of the slot life
-  cycle and the staging pipeline (`model/`, `make model`).
-- Full RTL of every unit (`rtl/`), at `STREAM_ENTRIES` = 12.
-- Constraints for both modes (`constraints/`), synthesis, floorplan, pins,
-  power grid, scan swap and stitching, and placement through detailed
-  placement (`flow/`, `tools/`).
+- Reference model and Murphi models (`model/`, `make model`).
+- RTL, frozen at commit `2f8c7db` (`rtl/`), `STREAM_ENTRIES` = 12.
+- Constraints, synthesis, floorplan, power grid, scan, placement, clock tree,
+  routing and GDS (`constraints/`, `flow/`, `tools/`).
+- Full sign-off of the 115 MHz base (run signoff-01), and the project's own
+  checks on the same layout.
 
 Open:
 
-- The cell count is 43% over the planned 31,000 at the smallest allowed
-  stream table (run synth-01 explains where the cells are).
-- The lower-east pair channel and the corner between the band and the control
-  field show congestion at placement (runs place-01, place-03).
-- The detector loop is 17 ps over its 6.5 ns placement budget (run place-03).
-- Coverage is not measured yet.
-- Clock tree, routing, GDS, power and IR drop, and the full sign-off run.
-- The 120 MHz timing ECO.
+- The cell count is 44% over the planned 31,000 at the smallest allowed
+  stream table (run synth-01 says where the cells are).
+- The 120 MHz timing ECO and its sign-off configuration.
+- Hand-off views (LEF, Liberty) for the base.
 
-The listed misses of the sign-off command stand in `signoff/pending`.
+`signoff/pending` is empty because nothing fails.
 
 ## Building and testing
 
