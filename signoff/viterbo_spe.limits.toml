@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                       # ceiling: twice the planned 31,000
+cells = 62000                       # ceiling: twice the estimate of 31,000
 
 [limits]
 ir_drop_pct = 3.0                   # static drop per rail
@@ -75,3 +75,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_host_beats_per_cycle"
 min = 0.9
+
+# OUTLINE, frozen at RTL freeze: die 2,723.52 x 1,712.34 um, core 1.6:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4664000.0
