@@ -26,3 +26,48 @@ scan-shift-fails: $(SCAN_NETLIST)
 	fi
 	@grep -E '^edit|^chain 3 cycle|^ +3 |^SCAN SHIFT' $(SCAN_DIR)/bad.log
 	@echo "scan-shift-fails: refused as expected"
+
+# ECO CHANGE COUNT
+# The ECO against the signed-off base: cells changed over all rounds, SRAM
+# placement, power grid and clock tree.
+ECO_BASE_DEF ?= $(BUILD)/pnr/final.def
+ECO_DEF ?= $(BUILD)/eco/final.def
+ECO_ROUND_DEFS ?= $(shell ls -v $(BUILD)/eco/round*/final.def 2>/dev/null)
+ECO_LIMIT ?= 4.0
+ECO_CHANGES_DIR := $(BUILD)/eco_changes
+ECO_CASE_BASE := tests/cases/eco_base.def
+ECO_CHANGES = $(PYTHON) scripts/eco_changes.py --limit $(ECO_LIMIT)
+
+.PHONY: eco-changes eco-changes-fails
+
+eco-changes:
+	@mkdir -p $(ECO_CHANGES_DIR)
+	$(ECO_CHANGES) --base $(ECO_BASE_DEF) --eco $(ECO_DEF) $(if $(ECO_ROUND_DEFS),--rounds $(ECO_ROUND_DEFS)) \
+		--changes-out $(ECO_CHANGES_DIR)/changes.tsv
+
+# $(call eco_case,NAME,EXIT STATUS,LAST LINE,ECO DEF[,ROUND DEFS])
+define eco_case
+	@status=0; $(ECO_CHANGES) --base $(ECO_CASE_BASE) --eco $4 $(if $5,--rounds $5) \
+		> $(ECO_CHANGES_DIR)/$1.log 2>&1 || status=$$?; \
+	if [ $$status -ne $2 ] || ! tail -n 1 $(ECO_CHANGES_DIR)/$1.log | grep -q '^$3'; then \
+	  echo "eco-changes-fails: $1 gave exit $$status, expected $2 and '$3'"; cat $(ECO_CHANGES_DIR)/$1.log; exit 1; \
+	fi; \
+	echo "$1: exit $$status, $$(tail -n 1 $(ECO_CHANGES_DIR)/$1.log)"
+endef
+
+# Each bad case must be refused for its own reason alone. The base against
+# itself and a single resize must pass, so that a check which refuses
+# everything is caught too.
+eco-changes-fails:
+	@mkdir -p $(ECO_CHANGES_DIR)
+	$(call eco_case,unchanged,0,ECO CHANGES PASS$$,$(ECO_CASE_BASE))
+	$(call eco_case,one_resize,0,ECO CHANGES PASS$$,tests/cases/eco_one_resize.def)
+	$(call eco_case,five_percent,1,ECO CHANGES FAIL: change count 2 (5.00%) above the 4.0% limit$$,tests/cases/eco_five_percent.def)
+	$(call eco_case,rounds,1,ECO CHANGES FAIL: change count 2 (5.00%) above the 4.0% limit$$,tests/cases/eco_one_resize.def,tests/cases/eco_round1.def tests/cases/eco_one_resize.def)
+	$(call eco_case,sram_moved,1,ECO CHANGES FAIL: SRAM placement changed$$,tests/cases/eco_sram_moved.def)
+	$(call eco_case,grid_wire_removed,1,ECO CHANGES FAIL: power grid changed$$,tests/cases/eco_grid_wire_removed.def)
+	$(call eco_case,clock_resized,1,ECO CHANGES FAIL: clock tree changed$$,tests/cases/eco_clock_resized.def)
+	$(call eco_case,clock_sinks,1,ECO CHANGES FAIL: clock tree changed$$,tests/cases/eco_clock_sinks.def)
+	$(call eco_case,unparsed_line,2,ECO CHANGES FAIL: cannot run: .*eco_unparsed_line.def:54: COMPONENTS: unparsed line,tests/cases/eco_unparsed_line.def)
+	$(call eco_case,missing_file,2,ECO CHANGES FAIL: cannot run: .*eco_missing.def: No such file,tests/cases/eco_missing.def)
+	@echo "eco-changes-fails: every case gave its expected result"
