@@ -44,6 +44,9 @@ step scan-shift-bad-input make scan-shift-fails
 step xcheck make xcheck
 step xcheck-bad-input make xcheck-fails
 
+# ECO CHECK ON WRITTEN CASES
+step eco-changes-bad-input make eco-changes-fails
+
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
 fi
