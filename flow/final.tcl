@@ -19,8 +19,8 @@ write_verilog -remove_cells $fill_cells $results_dir/final.v
 set spef $results_dir/final.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
-read_spef $spef
+read_corner_parasitics $spef
 tee -file $reports_dir/final.rpt -quiet report_design_area
 tee -file $reports_dir/final.rpt -append -quiet report_stage_timing
-read_spef $spef
-report_summary final [list read_spef $spef]
+read_corner_parasitics $spef
+report_summary final [list read_corner_parasitics $spef]

@@ -6,9 +6,13 @@ set reports_dir $::env(REPORTS_DIR)
 file mkdir $results_dir $reports_dir
 
 # LIBRARIES
+# Standard cells from the platform's Liberty, which the sign-off times with;
+# the kit's later release of the same cells reads up to 0.17 ns slower on the
+# worst path (run route-02). The SRAM views of the kit and the platform differ
+# only in a unit of max_capacitance.
 define_corners slow fast
-read_liberty -corner slow $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
   read_liberty -corner slow $pdk/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
   read_liberty -corner fast $pdk/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
@@ -64,8 +68,51 @@ proc read_constraints {period {mode {}}} {
 }
 
 # PARASITICS
+# The platform's wire values, with the capacitance of each corner scaled as
+# the sign-off's extraction corners scale it (rc_corner_scale).
 proc set_wire_values {} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach command {set_layer_rc set_wire_rc} {
+    rename $command platform_$command
+    proc $command {args} "scaled_rc platform_$command \$args"
+  }
+  set status [catch {source $::env(PLATFORM_DIR)/setRC.tcl} message]
+  foreach command {set_layer_rc set_wire_rc} {
+    rename $command {}
+    rename platform_$command $command
+  }
+  if {$status} {
+    error $message
+  }
+}
+
+proc scaled_rc {command arguments} {
+  set at [lsearch -exact $arguments -capacitance]
+  foreach {corner scale} $::rc_corner_scale {
+    set scaled $arguments
+    if {$at >= 0} {
+      lset scaled [expr {$at + 1}] [expr {[lindex $arguments [expr {$at + 1}]] * $scale}]
+    }
+    $command -corner $corner {*}$scaled
+  }
+}
+
+# Extracted parasitics for each corner: the sign-off's slow and fast corners
+# take the extracted capacitance times their scale, which a SPEF states in its
+# capacitance unit.
+proc read_corner_parasitics {spef} {
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {![regexp -lineanchor {^\*C_UNIT 1 (PF|FF)$} $text -> unit]} {
+    error "$spef: no capacitance unit of 1 PF or 1 FF"
+  }
+  foreach {corner scale} $::rc_corner_scale {
+    set copy [file rootname $spef].$corner.spef
+    set out [open $copy w]
+    puts -nonewline $out [regsub -lineanchor {^\*C_UNIT 1 (PF|FF)$} $text "*C_UNIT $scale $unit"]
+    close $out
+    read_spef -corner $corner $copy
+  }
 }
 
 # STAGE DATABASE

@@ -13,6 +13,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set base_period 8.6957                  ;# 115 MHz sign-off clock
 set repair_period 8.33                  ;# synthesis and repairs aim at 120 MHz
 
+# PARASITICS
+# Capacitance at the sign-off's slow (maximum RC) and fast (minimum RC)
+# corners over the extracted value, as the capacitance unit of its SPEF files
+# states it (run route-02)
+set rc_corner_scale {slow 1.12 fast 0.88}
+
 # FLOORPLAN
 set core_utilization 0.53               ;# standard cells at their scan size, plus SRAMs
 set core_aspect 1.6                     ;# width over height

@@ -26,7 +26,7 @@ if {[catch {
   # SIGN-OFF MODE
   set ::clock_tree_built 1
   read_constraints $base_period func
-  read_spef $spef
+  read_corner_parasitics $spef
 } message]} {
   fail $message
 }
