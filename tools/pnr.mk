@@ -10,8 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl
 PNR_VIEWS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
-	$(PNR_PLATFORM)/setRC.tcl $(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(PDK)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+	$(PNR_PLATFORM)/setRC.tcl $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 .PHONY: floorplan place cts route final ci-flow pnr-inputs
 
