@@ -69,6 +69,7 @@ module spe_staging (
   wire [2:0] pin_beat = pin_tag[2:0];
 
   reg         look_valid;
+  reg         look_flushed;        // taken in the flush cycle, always dropped
   reg  [8:0]  look_slot;
   reg  [2:0]  look_beat;
   reg         look_epoch;          // epoch matches the register
@@ -83,13 +84,16 @@ module spe_staging (
   reg         update_full;
   reg  [8:0]  update_slot;
 
+  // A beat in the pin register during the flush is still judged and counted.
+  // Its state was looked up before the slots went idle, so it is dropped
+  // whatever its epoch.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid <= 1'b0;
-    end else if (flush) begin
-      look_valid <= 1'b0;
+      look_flushed <= 1'b0;
     end else begin
       look_valid <= pin_valid;
+      look_flushed <= flush;
     end
   end
 
@@ -129,9 +133,9 @@ module spe_staging (
 
   wire in_order = (look_beat == 3'd0) ||
                   (track_active && track_slot == look_slot && track_beat == look_beat);
-  wire beat_accept = look_valid && look_epoch && !complete_ahead &&
+  wire beat_accept = look_valid && !look_flushed && look_epoch && !complete_ahead &&
                      look_state == IN_FLIGHT && in_order;
-  wire beat_return = look_valid && look_epoch && !complete_ahead &&
+  wire beat_return = look_valid && !look_flushed && look_epoch && !complete_ahead &&
                      look_state == RETIRED && look_beat == 3'd7;
 
   // Any dropped beat ends the tracked burst, so the rest of that burst is
@@ -150,13 +154,13 @@ module spe_staging (
     end
   end
 
+  // The flush cancels every effect of a beat judged in its cycle, so that
+  // beat is counted as dropped even when it passed the checks.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_cp_dropped <= 1'b0;
-    end else if (flush) begin
-      ev_cp_dropped <= 1'b0;
     end else begin
-      ev_cp_dropped <= look_valid && !beat_accept;
+      ev_cp_dropped <= look_valid && (flush || !beat_accept);
     end
   end
 

@@ -320,6 +320,7 @@ module viterbo_spe_tb;
   volume_event_t volume_writes [$];
   int          pinned_index;         // register whose next read-back must equal pinned_value
   longint      pinned_value;
+  logic [63:0] register_seen [16];   // last read-back of each register
 
   function automatic logic [63:0] register_mask(int index);
     case (index)
@@ -637,6 +638,17 @@ module viterbo_spe_tb;
   bit     split_release;
   int     lose_first_slot;          // the next command for this slot loses beat 0
 
+  // OLD-EPOCH FLOOD
+  bit     flood_active;             // one beat every cycle, in place of the fabric
+  int     flood_epoch;
+  int     flood_slots [SLOTS];
+  int     flood_slot_count;
+  longint flood_beats;
+  longint flood_rise;               // beats driven when hc_ready was seen high again
+  bit     flood_seen_low;
+  longint flood_fresh_at;           // this beat and the next carry the new epoch
+  int     flood_fresh_slot [2];
+
   // HOST SIDE DRIVERS
   logic [95:0] hc_queue [$];
   int     hc_gap_percent;
@@ -829,6 +841,15 @@ module viterbo_spe_tb;
     cp_tag = 16'(random32());
     cp_data = {random32(), random32()};
     if (!rst_n && !fabric_during_reset) return;
+    if (flood_active) begin
+      cp_valid = 1'b1;
+      cp_tag = {4'(flood_epoch), 9'(flood_slots[(flood_beats / 8) % flood_slot_count]), 3'(flood_beats % 8)};
+      if (flood_fresh_at >= 0 && flood_beats >= flood_fresh_at && flood_beats <= flood_fresh_at + 1)
+        cp_tag = {4'(epoch), 9'(flood_fresh_slot[flood_beats - flood_fresh_at]), 3'd0};
+      flood_beats++;
+      last_activity = cycle;
+      return;
+    end
     if (!burst_active) begin
       if (replay_stale && stale_responses.size() > 0) begin
         start_burst(stale_responses.pop_front());
@@ -1481,6 +1502,7 @@ module viterbo_spe_tb;
         end else begin
           readback_t expected;
           expected = readbacks.pop_front();
+          if (expected.space == 1 && expected.index < 16) register_seen[expected.index] = data;
           if (show_counters && expected.space == 1 && expected.index >= 8)
             $display("register %0d = %0d (expected %0d to %0d)", expected.index, data, expected.low, expected.high);
           if (last_hd_stall < expected.cycle && cycle - expected.cycle > 64)
@@ -1532,6 +1554,8 @@ module viterbo_spe_tb;
         fail("mc changed or dropped mc_valid before its transfer");
       if (!epoch_written && mc_valid === 1'b1) fail("mc_valid before the first epoch write");
       if (!hd_ready) last_hd_stall = cycle;
+      if (flood_active && hc_ready === 1'b0) flood_seen_low = 1;
+      if (flood_active && hc_ready === 1'b1 && flood_seen_low && flood_rise < 0) flood_rise = flood_beats;
       if (trace && mc_valid && mc_ready)
         $display("[%0d] mc member %0d address %h epoch %0d slot %0d rebuild %0d", cycle, mc_data[71:68], mc_data[67:25],
                  mc_data[24:21], mc_data[20:12], mc_data[11]);
@@ -2518,6 +2542,91 @@ module viterbo_spe_tb;
     config_write(1, 3, 16);
   endtask
 
+  task automatic read_register(int index, output longint value);
+    wait_quiet(50);
+    config_read(1, index);
+    wait_quiet(50);
+    value = longint'(register_seen[index]);
+  endtask
+
+  // Old-epoch bursts arrive one beat a cycle from the epoch write until 20
+  // cycles after hc_ready rises again, so the pin and look stages of staging
+  // hold a beat in the flush cycle. The beats go to slots that are not in
+  // flight, so that none can be accepted before the write takes effect. With
+  // fresh_at >= 0, the beats at that index and the next one carry the new
+  // epoch and beat 0 of slots in flight, which only the flush can drop.
+  // Register 12 must grow by exactly the number of beats.
+  task automatic flush_trial(ref longint lba, input longint fresh_at, output longint rise);
+    longint count_before;
+    longint count_after;
+    longint start;
+    longint commands;
+    int     in_flight;
+    int     fresh;
+    wait_quiet();
+    read_register(12, count_before);
+    config_write(1, 3, 16);
+    hold_all = 1;
+    lba += 1000;
+    commands = mc_commands;
+    for (int read = 0; read < 4; read++) host_read(0, lba + read, 1);
+    start = cycle;
+    while (!(mc_commands > commands && cycle - last_mc_cycle > 200) && cycle - start < 10000) tick();
+    in_flight = slots_in_flight();
+    flood_slot_count = 0;
+    fresh = 0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_position[slot] < 0 || positions[slot_position[slot]].done_cycle >= 0) begin
+        flood_slots[flood_slot_count] = slot;
+        flood_slot_count++;
+      end else if (fresh < 2) begin
+        flood_fresh_slot[fresh] = slot;
+        fresh++;
+      end
+    end
+    if (fresh < 2 || flood_slot_count == 0) begin
+      fail($sformatf("%0d slots in flight for the flush trial, expected some but not all", in_flight));
+      finish_run();
+    end
+    flood_epoch = epoch;
+    flood_beats = 0;
+    flood_rise = -1;
+    flood_seen_low = 0;
+    flood_fresh_at = fresh_at;
+    config_write(1, 5, 64'(epoch % 15 + 1));
+    flood_active = 1;
+    start = cycle;
+    while (flood_rise < 0 && cycle - start < 200) tick();
+    if (flood_rise < 0) fail("hc_ready did not rise again after the epoch write");
+    tick(20);
+    flood_active = 0;
+    flood_fresh_at = -1;
+    hold_all = 0;
+    rise = flood_rise;
+    count_event(12, int'(flood_beats), int'(flood_beats));
+    wait_quiet();
+    read_register(12, count_after);
+    $display("flush trial: %0d beats driven (%0s), register 12 grew by %0d, %0d slots in flight, hc_ready seen high after %0d beats",
+             flood_beats, fresh_at < 0 ? "old epoch" : "two with the new epoch in the flush cycle",
+             count_after - count_before, in_flight, rise);
+    if (count_after - count_before != flood_beats)
+      fail($sformatf("register 12 grew by %0d for %0d beats driven across the flush", count_after - count_before,
+                     flood_beats));
+  endtask
+
+  // The second trial repeats the first, so its flush comes at the same beat.
+  // hc_ready is seen high at the second edge after the flush cycle, which puts
+  // beats rise - 4 and rise - 3 in the look and pin stages during the flush.
+  task automatic beats_through_flush(ref longint lba);
+    longint rise;
+    longint second_rise;
+    flush_trial(lba, -1, rise);
+    flush_trial(lba, rise - 4, second_rise);
+    if (second_rise != rise)
+      fail($sformatf("flush after %0d beats in the second trial, %0d in the first, so the new-epoch beats missed it",
+                     second_rise, rise));
+  endtask
+
   // FABRIC FAULTS RUN
   task automatic test_faults();
     longint lba;
@@ -2607,6 +2716,7 @@ module viterbo_spe_tb;
     if (error_beats != errors_before + 1) fail("the epoch write did not end the open request with one error beat");
     for (int read = 4; read < 10; read++) host_read(0, lba + read, 1);
     wait_quiet();
+    beats_through_flush(lba);
     flush_during_fetch(lba);
     slot_states();
     reissue_after_retire();
@@ -2858,6 +2968,13 @@ module viterbo_spe_tb;
     hold_others = 0;
     split_release = 0;
     lose_first_slot = -1;
+    flood_active = 0;
+    flood_epoch = 0;
+    flood_beats = 0;
+    flood_slot_count = 1;
+    flood_rise = -1;
+    flood_seen_low = 0;
+    flood_fresh_at = -1;
     pinned_index = -1;
     pinned_value = 0;
     hc_gap_percent = 0;
