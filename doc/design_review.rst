@@ -146,6 +146,46 @@ replaces the fixed wait after reset from DR-1.
      - volume_end
 
 
+Review of the changed architecture
+----------------------------------
+
+After the first full pass, the requirements, the specification, the interface
+document and the RTL were read against the architecture changes made after
+the plan review: rebuild groups per missing slot, the epoch write that flushes
+the block and returns every slot, the error beat on a volume write after the
+header, the volume size on every member, and the head timeout with these.
+Rebuild groups, flush ordering, volume writes during a request, the stop at
+the volume end, timeout and retirement, and reset held. Two low findings
+remained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - low
+     - Old-epoch bursts keep arriving one beat a cycle after an epoch write.
+       In the flush cycle the beat in the look stage of ``spe_staging`` had
+       its drop pulse forced off and the beat in the pin register was never
+       judged, so register 12 ended exactly two short of the beats received.
+       On the RTL of 2f8c7db the faults run reported "register 12 grew by 29
+       for 31 beats driven across the flush".
+     - Beats are judged and counted through the flush cycle (commit
+       9bccee8). A beat taken into the pin register in the flush cycle
+       carries a registered flushed bit and is dropped whatever its epoch,
+       because its slot state was looked up before the flush. The interface
+       states when the new epoch applies and which beats the flush drops.
+     - faults (two flush trials with a beat in every cycle from the epoch
+       write to 20 cycles after ``hc_ready`` rises, register 12 checked
+       exactly, the second trial with beat 0 of slots in flight and the new
+       epoch in the look and pin stages of the flush cycle)
+
+
 Model and testbench findings
 ----------------------------
 

@@ -308,7 +308,7 @@ clears them. An epoch write does not clear them.
      - 0
      - ro
    * - 12
-     - Completion beats dropped
+     - Completion beats dropped, every beat not accepted (see Completions)
      - 32
      - 0
      - ro
@@ -519,7 +519,11 @@ A beat is accepted when its epoch equals register 5, its slot is in flight, and
 it continues the slot's burst in order. Beat 0 starts a burst, and beat b > 0
 must follow beat b - 1 of the same slot, with idle cycles allowed between them.
 Every other beat is dropped and counted in register 12. A burst with a dropped
-beat does not fill its slot. A slot becomes filled when beats 0 to 7 were
+beat does not fill its slot.
+
+Register 12 counts every beat that is taken at the cp pins after the
+synchronized reset is released and is not accepted, once. This holds in every
+cycle of an epoch write and its flush (see Epoch write and flush). A slot becomes filled when beats 0 to 7 were
 accepted in order and beat 7 is written to the staging buffer.
 
 A beat 7 with the current epoch for a retired slot returns the slot to the free
@@ -619,9 +623,17 @@ A write to register 5 stores the new epoch and flushes the block:
    after it carries the new epoch.
 
 A command already in the mc output register still completes its transfer.
-Beats already queued for hd still go out. From the write on, completions with
-the old epoch are dropped and counted. Registers, counters, the volume table
-and the enables are kept.
+Beats already queued for hd still go out. Registers, counters, the volume
+table and the enables are kept.
+
+Completions are checked against the new epoch from the second cycle after the
+write is taken on hc. A beat at the cp pins in the cycle of the transfer or in
+the next cycle is still checked against the old epoch. From then on,
+completions with the old epoch are dropped and counted. Until the flush, a
+beat with the new epoch can still be accepted for a slot that is in flight,
+but the flush returns the slot and its data is never released. Every beat at
+the cp pins in the last three cycles before ``hc_ready`` is 1 again is dropped
+and counted, whatever its epoch and slot.
 
 
 Reset

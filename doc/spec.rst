@@ -589,13 +589,20 @@ Buses
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2f8c7db, the last commit that changed ``rtl/``.
-The full flow, the bench, coverage, mutants and the gate-level runs all use
-this RTL. The frozen netlist has 44,584 cells (41,105 without buffers) and
-8,132 flops, with ``STREAM_ENTRIES`` at 12. Its outline at 53% starting
-utilization and 1.6:1 is a core of 2,703.36 x 1,689.66 um (4.5678 mm2) in a
-die of 2,723.52 x 1,712.34 um (4.6636 mm2). Any later change of the RTL needs
-a reason from a report, a review or a failing test, and is recorded with it.
+The RTL was first frozen at commit 2f8c7db. The review of the changed
+architecture then found CR-1 (Viterbo-SPE design review), a completion counter
+that ends two short across a flush, and the fix changed ``spe_staging``. The
+freeze moved to commit 9bccee8, which fixes CR-1 and is the last commit that
+changes ``rtl/``. The full flow, the bench, coverage, mutants and the
+gate-level runs use this RTL from then on.
+
+The netlist of 2f8c7db has 44,584 cells (41,105 without buffers) and 8,132
+flops, with ``STREAM_ENTRIES`` at 12. Its outline at 53% starting utilization
+and 1.6:1 is a core of 2,703.36 x 1,689.66 um (4.5678 mm2) in a die of
+2,723.52 x 1,712.34 um (4.6636 mm2). These figures have not yet been measured
+on the RTL of 9bccee8, which adds one flop and a few gates. Any later change
+of the RTL needs a reason from a report, a review or a failing test, and is
+recorded with it.
 
 Verification
 ------------
