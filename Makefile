@@ -47,8 +47,10 @@ early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
 
 # The sign-off command, then the project's own checks on the same layout
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	signoff run $(CONFIG) -j $(JOBS)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-scripts
 
 signoff-scripts: final
