@@ -184,6 +184,25 @@ remained.
        write to 20 cycles after ``hc_ready`` rises, register 12 checked
        exactly, the second trial with beat 0 of slots in flight and the new
        epoch in the look and pin stages of the flush cycle)
+   * - CR-2
+     - low
+     - RAID 5, n = 4, k = 3, member 1 failed: a rebuild group sends three
+       commands under one slot, so the interface's rule that the first 512
+       commands after a reset or flush use 512 different slots is false. A
+       check written from that rule flags the intended reuse. Run in the
+       degraded run on the RTL of 9bccee8, it reported "slot 80 used twice
+       among the first 512 commands after the flush (command 81, member 2,
+       rebuild 1)". The bench had no such check. Its 512-slot checks in the
+       faults run count slot allocations, and only their messages spoke of
+       commands.
+     - The interface speaks of slot allocations. The first 512 allocations
+       after a reset or flush are 512 different slots, and every command of a
+       rebuild group carries its slot's number, the commands of a group
+       going out one after another.
+     - degraded (the first 512 allocations after the flush are 512 different
+       slots, and more commands than allocations carry them). Every run checks
+       them after each reset and flush, and that each command of a group
+       carries the group's slot
 
 
 Model and testbench findings

@@ -439,9 +439,11 @@ On a degraded volume, a slot of a chunk on the failed member gets a rebuild
 group instead. The group is one command with rebuild = 1 to each member needed
 for the XOR, which is every member except the failed one and, for RAID 6,
 except Q. All commands of the group carry the same member address and the same
-slot, and they go out in ascending member order. The XOR engine returns one
-burst for the group. The other chunks of the request are read as usual, and
-degraded requests are not rounded to the stripe start.
+slot, and they go out one after another in ascending member order. The XOR
+engine returns one burst for the group. The other chunks of the request are
+read as usual, and degraded requests are not rounded to the stripe start.
+Issue stops at an epoch write, which can therefore cut a group short. The
+commands already sent carry the old epoch, and the flush returns the slot.
 
 For example, RAID 5 with n = 4, k = 3, member 1 failed and a request from LBA 100
 (stripe 4, P on member 3) reads chunk 12 (offsets 4 to 7) from member 0, then
@@ -473,8 +475,11 @@ reads chunk 14 from member 2.
    * - [1:0]
      - 0
 
-After a reset and after every flush, the first 512 commands use 512 different
-slots, taken from a counter of never-used slots before any slot is reused.
+After a reset and after every flush, the first 512 slot allocations are 512
+different slots, taken from a counter of never-used slots before any slot is
+reused. A plain command takes one allocation. Every command of a rebuild group
+carries its slot's number, so on a degraded volume a slot number repeats
+within the first 512 commands once for every further command of a group.
 
 
 Completions

@@ -616,6 +616,13 @@ module viterbo_spe_tb;
   longint group_address [int];
   int     group_position [int];
 
+  // SLOT ALLOCATIONS SINCE THE LAST RESET OR FLUSH
+  bit     slot_allocated [SLOTS];
+  int     allocations;
+  longint allocation_commands;      // commands that carried the first 512 allocations
+  int     open_group_key;           // rebuild group that still misses commands, else -1
+  int     open_group_member;
+
   int     latency_low;
   int     latency_high;
   int     burst_idle_percent;
@@ -690,6 +697,7 @@ module viterbo_spe_tb;
     group_mask.delete();
     group_address.delete();
     group_position.delete();
+    restart_allocations();
     if (keep_stale) begin
       foreach (responses[index]) begin
         response_t response;
@@ -1067,6 +1075,25 @@ module viterbo_spe_tb;
     return id;
   endfunction
 
+  function automatic void restart_allocations();
+    for (int slot = 0; slot < SLOTS; slot++) slot_allocated[slot] = 0;
+    allocations = 0;
+    allocation_commands = 0;
+    open_group_key = -1;
+    open_group_member = -1;
+  endfunction
+
+  // The first 512 allocations after a reset or flush are 512 different slots.
+  function automatic void note_allocation(int slot);
+    if (allocations < SLOTS) begin
+      if (slot_allocated[slot])
+        fail($sformatf("slot %0d allocated twice among the first %0d allocations after a reset or flush (allocation %0d)",
+                       slot, SLOTS, allocations));
+      slot_allocated[slot] = 1;
+    end
+    allocations++;
+  endfunction
+
   function automatic void take_member_command(logic [71:0] command);
     int     member;
     longint address;
@@ -1084,6 +1111,7 @@ module viterbo_spe_tb;
     int     role;
     longint lba;
     int     id;
+    bit     current;
     member = int'(command[71:68]);
     address = longint'(command[67:25]);
     cmd_epoch = int'(command[24:21]);
@@ -1097,7 +1125,18 @@ module viterbo_spe_tb;
     if (command[1:0] != 2'b00) fail($sformatf("member command spare bits %b", command[1:0]));
     if (cmd_epoch != epoch && !(cmd_epoch == previous_epoch && (cycle <= epoch_write_cycle + 80 || held_command_allowed)))
       fail($sformatf("member command epoch %0d, register holds %0d", cmd_epoch, epoch));
+    current = cmd_epoch == epoch && !held_command_allowed;
     held_command_allowed = 0;
+    if (current && (allocations < SLOTS || (allocations == SLOTS && open_group_key >= 0))) allocation_commands++;
+
+    // Every command of a rebuild group carries the group's slot, and the
+    // group goes out without other commands in between.
+    if (current && open_group_key >= 0) begin
+      if (!rebuild || cmd_epoch * SLOTS + slot != open_group_key || member <= open_group_member)
+        fail($sformatf("rebuild group of slot %0d is incomplete after member %0d, next command is member %0d slot %0d rebuild %0d",
+                       open_group_key % SLOTS, open_group_member, member, slot, rebuild));
+      open_group_key = -1;
+    end
     sector = address >> 3;
     sector_slot = int'(address & 7);
     volume = find_volume(sector);
@@ -1129,6 +1168,7 @@ module viterbo_spe_tb;
         fail($sformatf("plain read of the failed member %0d, volume %0d", member, volume));
       lba = chunk_lba(word, stripe, role, offset);
       id = new_position(volume, lba, sector_slot, slot, cmd_epoch, word);
+      if (current) note_allocation(slot);
       if (!requests[positions[id].request].flushable)
         schedule_response(id, volume, lba, cmd_epoch, slot, 1 << member, stripe, offset, sector_slot);
     end else begin
@@ -1155,6 +1195,7 @@ module viterbo_spe_tb;
         group_mask[key] |= 1 << member;
       end else begin
         id = new_position(volume, lba, sector_slot, slot, cmd_epoch, word);
+        if (current) note_allocation(slot);
         group_mask[key] = 1 << member;
         group_address[key] = address;
         group_position[key] = id;
@@ -1171,12 +1212,17 @@ module viterbo_spe_tb;
         group_mask.delete(key);
         group_address.delete(key);
         group_position.delete(key);
+      end else if (current) begin
+        open_group_key = key;
+        open_group_member = member;
       end
     end
   endfunction
 
   // HOST COMMAND INTAKE
   function automatic void epoch_flush(int new_epoch);
+    bit repeated;
+    repeated = epoch_written && new_epoch == epoch;
     previous_epoch = epoch;
     epoch = new_epoch;
     epoch_written = 1;
@@ -1195,6 +1241,10 @@ module viterbo_spe_tb;
     group_mask.delete();
     group_address.delete();
     group_position.delete();
+    restart_allocations();
+    // Commands issued before the flush carry the same epoch, so the
+    // allocations after it cannot be told apart.
+    if (repeated) allocations = SLOTS + 1;
     if (burst_active) counter_max[12] += 8;
   endfunction
 
@@ -1832,6 +1882,11 @@ module viterbo_spe_tb;
     set_stream(3, 5, 800, 2);
     run_streams(4, 50, 30);
     wait_quiet();
+    $display("first %0d slot allocations after the flush: %0d different slots, carried by %0d member commands",
+             SLOTS, allocations < SLOTS ? allocations : SLOTS, allocation_commands);
+    if (allocations < SLOTS || allocation_commands <= SLOTS)
+      fail($sformatf("%0d slot allocations in %0d commands after the flush, expected rebuild groups among 512 allocations",
+                     allocations, allocation_commands));
 
     // Volume rewrite while one request has sent its header and the next ones wait.
     config_write(1, 3, 40);
@@ -2390,7 +2445,7 @@ module viterbo_spe_tb;
     start = cycle;
     while (!(positions.size() >= base + SLOTS && cycle - last_mc_cycle > 200) && cycle - start < 3000) tick();
     if (positions.size() != base + SLOTS)
-      fail($sformatf("%0d member commands after the flush with every burst held, expected %0d", positions.size() - base,
+      fail($sformatf("%0d slot allocations after the flush with every burst held, expected %0d", positions.size() - base,
                      SLOTS));
     if (positions.size() <= base) finish_run();
     split_slot = positions[base].slot;
@@ -2402,7 +2457,7 @@ module viterbo_spe_tb;
       fail($sformatf("head request with beat 0 only did not end by the timeout (state %0d, %0d data beats)",
                      requests[request].state, requests[request].beats));
     tick(50);
-    if (positions.size() != base + SLOTS) fail("member command issued before any slot was returned");
+    if (positions.size() != base + SLOTS) fail("slot allocated again before any slot was returned");
 
     // late beats 1 to 7, then the new burst without beat 0
     lose_first_slot = split_slot;
