@@ -66,3 +66,9 @@ reason = "reserved bits of the host command, which the interface ignores"
 # POWER
 [power]
 workload = "test=workload"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "spe_reorder"
+text = ["if (burst_end) begin"]
+reason = "A burst never ends while the slot of the previous release still waits for the free list. That slot is taken in the cycle after its own burst end, because the holding register it enters empties within two cycles (the staging push wins the free-list write port for at most one cycle in a row), and the next burst ends eight cycles later. free_wait is set only in this branch, so it stays 0."

@@ -2682,6 +2682,64 @@ module viterbo_spe_tb;
                      second_rise, rise));
   endtask
 
+  // The retired slots of a request ended by the timeout come back by their
+  // late bursts while the requests behind it are released back to back, so
+  // pushes from staging and from the reorder reach the free list together.
+  // The bursts go out nine cycles apart, which moves each return one cycle
+  // further across the eight-cycle release. No slot may be lost.
+  task automatic returns_during_release(ref longint lba);
+    longint start;
+    longint errors_before;
+    int     base;
+    int     request;
+    wait_quiet();
+    write_epoch(epoch % 15 + 1);
+    config_write(1, 0, 2);
+    config_write(1, 3, 48);
+    config_write(1, 4, 1500);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    enable_volumes(64'h4);
+    base = positions.size();
+    hold_position_low = base;
+    hold_position_high = base + 15;
+    errors_before = error_beats;
+    lba = (lba + 1000) & ~longint'(1);
+    host_read(2, lba, 1);
+    host_read(2, lba + 1, 1);
+    host_read(2, lba + 2, 2);
+    start = cycle;
+    while (error_beats == errors_before && cycle - start < 10000) tick();
+    request = positions[base].request;
+    if (error_beats == errors_before || requests[request].npos != 16 || requests[request].beats != 0)
+      fail($sformatf("held request of %0d slots not ended by the timeout before its data", requests[request].npos));
+    if (requests.size() < request + 4) fail("fewer than three requests wait behind the one ended by the timeout");
+    for (int position = 0; position < 16; position++) begin
+      hold_position_low++;
+      tick(9);
+    end
+    hold_position_high = -1;
+    wait_quiet();
+    foreach (requests[index])
+      if (index > request && requests[index].epoch == epoch && requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d (LBA %0d) not delivered while retired slots came back", index,
+                       requests[index].start_lba));
+
+    // every slot can still be in flight at once
+    config_write(1, 4, 0);
+    config_write(1, 3, 200);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    hold_all = 1;
+    lba += 5000;
+    for (int read = 0; read < 3; read++) host_read(2, lba + read, 1);
+    start = cycle;
+    while (!(cycle - last_mc_cycle > 300 && cycle - start > 400) && cycle - start < 20000) tick();
+    if (slots_in_flight() != SLOTS)
+      fail($sformatf("%0d slots in flight after the retired slots came back, expected %0d", slots_in_flight(), SLOTS));
+    hold_all = 0;
+    wait_quiet();
+    config_write(1, 3, 16);
+  endtask
+
   // FABRIC FAULTS RUN
   task automatic test_faults();
     longint lba;
@@ -2776,6 +2834,7 @@ module viterbo_spe_tb;
     slot_states();
     reissue_after_retire();
     timeout_across_fill();
+    returns_during_release(lba);
     finish_test();
   endtask
 
