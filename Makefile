@@ -3,9 +3,10 @@ RTL     := $(sort $(wildcard rtl/*.v))
 BUILD   := build
 PDK     := /opt/pdk/ihp-sg13g2/libs.ref
 CONFIG  := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 JOBS    ?= 8
 
-.PHONY: all help bench mutants function early signoff signoff-scripts ci clean
+.PHONY: all help bench mutants function early signoff signoff-scripts signoff-eco signoff-scripts-eco ci clean
 
 all: place
 
@@ -26,7 +27,9 @@ help:
 	@echo "scan-shift  shift simulation through every scan chain"
 	@echo "xcheck      four-state run: no control output unknown after reset"
 	@echo "ci          everything CI runs"
-	@echo "signoff     the full sign-off run"
+	@echo "signoff     the full sign-off runs of the base and the ECO database, with the own checks"
+	@echo "eco         the timing ECO rounds to 120 MHz on the final base, each proved equal to it"
+	@echo "signoff-eco the ECO's sign-off run and own checks alone"
 
 include $(sort $(wildcard tools/*.mk))
 include $(wildcard model/model.mk)
@@ -52,6 +55,19 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-scripts
+	$(MAKE) signoff-eco
+
+# The ECO's sign-off and its own checks: the same checks on the ECO database,
+# and the change count against the base
+signoff-eco: eco
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-scripts-eco
+
+signoff-scripts-eco: eco
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/eco/final.def
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/eco/final.def CLOCK_DIR=$(BUILD)/eco/clock
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/eco/final.v SCAN_STITCH_LOG=$(BUILD)/pnr/logs/5_global.log SCAN_DIR=$(BUILD)/scan_eco
+	$(MAKE) eco-changes
 
 signoff-scripts: final
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/pnr/final.def
