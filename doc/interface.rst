@@ -631,14 +631,15 @@ A command already in the mc output register still completes its transfer.
 Beats already queued for hd still go out. Registers, counters, the volume
 table and the enables are kept.
 
-Completions are checked against the new epoch from the second cycle after the
-write is taken on hc. A beat at the cp pins in the cycle of the transfer or in
-the next cycle is still checked against the old epoch. From then on,
-completions with the old epoch are dropped and counted. Until the flush, a
-beat with the new epoch can still be accepted for a slot that is in flight,
-but the flush returns the slot and its data is never released. Every beat at
-the cp pins in the last three cycles before ``hc_ready`` is 1 again is dropped
-and counted, whatever its epoch and slot.
+Completions are checked against the new epoch once the write takes effect.
+When no command waits ahead of the write, a beat at the cp pins in the cycle
+of its transfer on hc or in the next cycle is still checked against the old
+epoch, and later beats against the new one. From then on, completions with
+the old epoch are dropped and counted. Until the flush, a beat with the new
+epoch can still be accepted for a slot that is in flight, but the flush
+returns the slot and its data is never released. Every beat at the cp pins in
+the last three cycles before ``hc_ready`` is 1 again is dropped and counted,
+whatever its epoch and slot.
 
 
 Reset
