@@ -191,5 +191,5 @@ Not run
 
 The gate-level runs, synthesis and the layout have not been repeated on the
 RTL of 9bccee8. ``make function`` itself was not run, because it writes into
-the shared ``build/signoff`` folder. The run so-function took the same groups
-into its own folder.
+``build/signoff``, which other runs use at the same time. The run so-function
+took the same groups into its own folder.
