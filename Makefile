@@ -30,11 +30,14 @@ help:
 	@echo "signoff     the full sign-off runs of the base and the ECO database, with the own checks"
 	@echo "eco         the timing ECO rounds to 120 MHz on the final base, each proved equal to it"
 	@echo "signoff-eco the ECO's sign-off run and own checks alone"
+	@echo "views       hand-off views of the base and the ECO database (views-base, views-eco)"
+	@echo "check-views views of the base held to its database (check-views-eco, check-views-fails)"
 
 include $(sort $(wildcard tools/*.mk))
 include $(wildcard model/model.mk)
 include flow/checks.mk
 include scripts/checks.mk
+include scripts/check_views.mk
 
 # SIGN-OFF GROUPS
 bench:
@@ -55,6 +58,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-scripts
+	$(MAKE) views-base check-views
 	$(MAKE) signoff-eco
 
 # The ECO's sign-off and its own checks: the same checks on the ECO database,
