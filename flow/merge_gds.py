@@ -66,5 +66,9 @@ for cell in list(layout.top_cells()):
 if len(layout.top_cells()) != 1:
     sys.exit("the merged layout has more than one top cell")
 
-layout.write(output)
+# The GDS carries no write time, so that the same DEF gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"{output}: {len(abstracts)} cells from {len(cell_files)} libraries, top {top}, {added} pin shapes drawn")
