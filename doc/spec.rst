@@ -51,7 +51,7 @@ the reorder memory. Completion beats are written into ``spe_staging``, and
 ``spe_reorder`` releases the filled slots in host order onto hd. The released
 slots go back to the free list.
 
-We size the block for the throughput targets, which are one command in and one
+The block is sized for the throughput targets, which are one command in and one
 completion beat in per cycle, and at least 0.9 data beats out per cycle on the
 sustained sequential workload (864 MB/s at 120 MHz).
 

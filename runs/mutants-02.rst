@@ -1,12 +1,12 @@
 mutants-02: mutant survivors and coverage after CR-1
 ====================================================
 
-We ran the mutant check of the sign-off command with its default seed on the
+The mutant check of the sign-off command ran with its default seed on the
 RTL of commit 9bccee8, which fixes CR-1 (Viterbo-SPE design review, Review of
-the changed architecture), and named each survivor. We then ran the coverage
-check on the bench of the CR-2 work, reached one of the two branches it left
-uncovered in ``spe_reorder`` with a new section of the faults run, and
-excluded the other one with its reason. The last run took the lock, design,
+the changed architecture), and each survivor is named below. The coverage
+check then ran on the bench of the CR-2 work; a new section of the faults run
+reaches one of the two branches that it left uncovered in ``spe_reorder``,
+and the other one is excluded with its reason. The last run took the lock, design,
 bench, coverage and mutant groups together, as ``make function`` does, but
 into its own output folder.
 

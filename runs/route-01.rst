@@ -51,7 +51,7 @@ The first global route overflowed by 8,797 tracks. About 3,600 of them were in
 the 40 um gap between the staging block and the control field, where the
 control-field and issuer buses could only pass beside the reorder macro, and
 about 2,700 came from slot-state logic that the placer had put into the
-control field's east strip. We moved the control field 80 um east (a 120 um
+control field's east strip. The fix moved the control field 80 um east (a 120 um
 gap), moved the west bank column and the volume table 20 um off the core
 edge, covered the gap and the control field outside its channels with soft
 blockages, gave the logic around the 1,024 slot-state flops one free site of

@@ -28,7 +28,7 @@ the 31,000 of the plan.
      - 0.770 mm2
      - 0.739 mm2
 
-We set ``STREAM_ENTRIES`` to 12, the value within 12 to 24 that comes nearest
+``STREAM_ENTRIES`` is set to 12, the value within 12 to 24 that comes nearest
 31,000 cells. The count stays about 43% over the plan. Synthesis of each unit
 alone shows where the cells are: the staging unit has about 18,800 (its 512
 slot states are flops with five write sources and two lookups, and every bank
