@@ -1,6 +1,7 @@
 # FLOORPLAN CHECK
 FLOORPLAN_DEF ?= $(BUILD)/pnr/ci/placed.def
 FLOORPLAN_BAD_PIN_ORDER := tests/cases/pin_order_host_command_west.tcl
+LAYOUT_DEF ?= $(BUILD)/pnr/final.def
 LAYOUT_IMAGE ?= $(BUILD)/pnr/layout.png
 OPENROAD ?= openroad
 FLOORPLAN_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
@@ -25,8 +26,9 @@ check-floorplan-fails: $(FLOORPLAN_DEF)
 	@grep -A2 '^FAIL pins' $(BUILD)/pnr/check_floorplan_bad.log
 	@echo "check-floorplan-fails: refused as expected"
 
-layout-image: place
-	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) LAYOUT_DEF=$(BUILD)/pnr/6_place.def LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) QT_QPA_PLATFORM=offscreen \
+# The routed layout; LAYOUT_DEF=$(BUILD)/eco/final.def draws the ECO database.
+layout-image: $(LAYOUT_DEF)
+	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/pnr/layout_image.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/pnr/layout_image.log; exit 1; }
 	@echo "layout image in $(LAYOUT_IMAGE)"
