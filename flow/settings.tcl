@@ -22,8 +22,10 @@ set rc_corner_scale {slow 1.12 fast 0.88}
 # FLOORPLAN
 set core_utilization 0.53               ;# standard cells at their scan size, plus SRAMs
 set core_aspect 1.6                     ;# width over height
-set core_width {}                       ;# empty until the outline is frozen
-set core_height {}
+# Outline frozen with the RTL: die 2,723.52 x 1,712.34 um. Left empty, the
+# core follows from the utilization above.
+set core_width 2703.36
+set core_height 1689.66
 set core_margin_x 10.08                 ;# 21 sites
 set core_margin_y 11.34                 ;# 3 rows
 set site_width 0.48
