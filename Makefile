@@ -66,6 +66,7 @@ signoff: final
 signoff-eco: eco
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-scripts-eco
+	$(MAKE) views-eco check-views-eco
 
 signoff-scripts-eco: eco
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/eco/final.def
