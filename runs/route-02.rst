@@ -150,9 +150,64 @@ flops 0.29 ns slow and 0.12 ns fast, port registers within 0.07 ns of the
 mean, SRAM clock lead 0.51 to 0.67 ns at the slow corner. Wire length is
 4.71 m; routing ended with 0 violations and no antenna violation.
 
-At 8.3333 ns the base so meets setup with about 1.05 ns, and its thinnest
-figure is hold at the fast corner: 27 ps at ``A_DIN[61]`` of staging bank 6,
-and under 50 ps at two more SRAM data pins. The ECO (run eco-01) starts there.
+This build worked the outline out from the utilization, as before the
+freeze, and gave a die of 2,723.04 x 1,712.34 um, one site narrower than the
+outline frozen with the RTL. It is the base of signoff-02.
+
+Frozen outline
+--------------
+
+The floorplan now takes the frozen core of 2,703.36 x 1,689.66 um (die
+2,723.52 x 1,712.34 um) from ``flow/settings.tcl`` (commit 45085fd).
+Same RTL and flow otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at 8.33 ns
+     - Setup at 8.6957 ns
+     - Hold (fast)
+     - Overflow
+     - Router violations
+     - Utilization
+   * - clock tree
+     - +0.439
+     - +0.794
+     - +0.100
+     - not run
+     - not run
+     - 55.4%
+   * - global route
+     - +0.402
+     - +0.756
+     - +0.066
+     - 135 tracks on 125 gcell edges, none short of tracks
+     - not run
+     - 55.8%
+   * - final, extracted
+     - +0.308
+     - +0.662
+     - +0.047
+     - not run
+     - 0
+     - 55.8%
+
+One site of width moved the final setup by 0.74 ns: the repairs of the
+clock-tree and global-route stages end in a different place for a small
+change of the floorplan, which is the spread that route-01 saw over its runs.
+The flow repeats exactly at fixed inputs, so the base is fixed by its
+committed files.
+
+Timed with the sign-off's parasitics at 8.3333 ns (the ECO's start, run
+eco-01), the worst setup paths end at ``u_staging.complete_room`` (+0.341 ns)
+and ``drop_room`` (+0.378 ns), behind the slot-state lookup, from
+``u_reorder.drop_slot[4]``, as in route-01; hold at the fast corner is
++0.041 ns at ``A_DIN[22]`` of the reorder SRAM. The clock tree: mean insertion
+2.12 ns slow and 0.91 ns fast, skew over all flops 0.26 ns slow and 0.09 ns
+fast, port registers within 0.09 ns of the mean, SRAM clock lead 0.49 to
+0.65 ns slow. 59,081 cells without fill, wire length 4.77 m, 0 router
+violations.
 
 Open: the flow's reports read the constraints in the functional mode and then
 again in the flow's mode without taking the functional mode's case analysis
