@@ -78,4 +78,5 @@ reason = "reserved bits of the host command, which the interface ignores"
 
 # POWER
 [power]
-workload = "test=workload"
+# the workload run at the ECO period
+workload = "test=workload +period_ns=8.3333"
