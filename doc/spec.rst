@@ -10,8 +10,8 @@ logical order, one header beat per request followed by its data. Demand reads
 are served elsewhere.
 
 The block is one flat level in IHP SG13G2 with one clock, ``clk_core``, full
-scan and 12 SRAMs. The synthesis netlist of run place-02 has 44,531 cells, 43%
-over the 31,000 of the plan. The base closes at 115 MHz, and a timing ECO on
+scan and 12 SRAMs. The synthesis netlist of the frozen RTL has 44,649 cells
+(run signoff-03), 44% over the 31,000 of the plan. The base closes at 115 MHz, and a timing ECO on
 the routed base raises it to 120 MHz. What is seen at the ports and registers
 is given in the Viterbo-SPE interface document, and this note does not repeat
 its formats.
@@ -318,8 +318,8 @@ picoseconds.
 Synthesis and the flow's repairs work to 8.33 ns, while the base sign-off SDC
 stays at 115 MHz. Repairs against 8.6957 ns would leave every path within
 0.36 ns of zero slack for the ECO to fix, at one to three cells each, against a
-limit of 4% of the standard-cell instances across all rounds (about 1,780 at
-the 44,531 cells of the place-02 netlist).
+limit of 4% of the standard-cell instances across all rounds (2,362 of the
+59,069 placed cells of the routed base, run eco-01).
 
 Setup uncertainty is 3% of the period (0.261 ns at 115 MHz, 0.25 ns at
 120 MHz), hold uncertainty is 50 ps, and cells and nets get 5% OCV. Shift runs
@@ -357,8 +357,8 @@ Scan
 ----
 
 The block has full scan with eight chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``. The synth-02 netlist has 8,132 flops, some 1,020 per chain,
-so one load takes about 41 us at 25 MHz.
+``scan_out[7:0]``. The netlist of the frozen RTL has 8,133 flops, in chains of
+1,016 to 1,018 (run signoff-03), so one load takes about 41 us at 25 MHz.
 
 * The chains are stitched by location after global placement, and
   ``scan_out`` is connected then.
@@ -380,7 +380,10 @@ than planned. With 1.561 mm2 of macros this is 2.418 mm2, and a starting
 utilization of 53% gives a core of 4.562 mm2. At 1.6:1, rounded to sites and
 rows, the frozen netlist gives a core of 2,703.36 x 1,689.66 um (4.5678 mm2,
 aspect 1.600) and a die of 2,723.52 x 1,712.34 um (4.6636 mm2), as the
-floorplan check measures them on the routed base (run route-01).
+floorplan check measures them on the routed base (runs route-01 and
+signoff-03). Since the RTL of 9bccee8 the floorplan takes this outline as
+fixed (``core_width`` and ``core_height`` in the flow's settings) rather than
+working it out again from the utilization.
 
 South band
    The band runs the full width from y = 0 to 635.6 um and holds all logic
@@ -599,8 +602,10 @@ gate-level runs use this RTL from then on.
 The netlist of 2f8c7db has 44,584 cells (41,105 without buffers) and 8,132
 flops, with ``STREAM_ENTRIES`` at 12. Its outline at 53% starting utilization
 and 1.6:1 is a core of 2,703.36 x 1,689.66 um (4.5678 mm2) in a die of
-2,723.52 x 1,712.34 um (4.6636 mm2). These figures have not yet been measured
-on the RTL of 9bccee8, which adds one flop and a few gates. Any later change
+2,723.52 x 1,712.34 um (4.6636 mm2). The netlist of 9bccee8 has 44,649 cells
+and 8,133 flops in the sign-off's count (run signoff-03); worked out again
+from the utilization, its outline came out one site narrower (run
+signoff-02), so the floorplan now holds the frozen outline. Any later change
 of the RTL needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
@@ -689,6 +694,11 @@ commit. With the sections added to the streams and faults runs in commit
 check catches 27 of 30 mutants (90%, against a limit of 85%) and 19 of 20 in
 control logic (95%, limit 70%). With the sections added in commit a8c6a36 the
 runs reach 99.8% of RTL lines and 99.6% of branches in the coverage check.
+With the CR-1 and CR-2 checks and the faults section of mutants-02, the bench
+of the frozen RTL reaches all 1,093 lines and 462 branches, two points of
+``spe_reorder`` being excluded with their reason, and catches 27 of 30
+mutants and 19 of 20 in control logic (run signoff-03); the four survivors
+are named in run mutants-02.
 
 A four-state simulation keeps hc_ready, hd_valid and mc_valid known from reset
 on, and a scan shift simulation passes patterns through all eight chains of the
