@@ -1,16 +1,31 @@
 name,figure,value
 viterbo_spe,bench_cycles,24326
 viterbo_spe,bench_host_beats_per_cycle,0.9995
-viterbo_spe,cell_area_um2,972453
+viterbo_spe,cell_area_um2,987364
 viterbo_spe,core_area_um2,4.56776e+06
 viterbo_spe,die_area_um2,4.66359e+06
-viterbo_spe,excepted_endpoints,4786
+viterbo_spe,excepted_endpoints,4788
 viterbo_spe,exceptions,6
-viterbo_spe,hold_slack_ns,0.067986
+viterbo_spe,hold_slack_ns,0.041075
 viterbo_spe,max_delays_ns,24.3479
 viterbo_spe,period_ns,8.6957
-viterbo_spe,power_mw,62.075
-viterbo_spe,setup_slack_ns,0.201782
-viterbo_spe,synth_cells,44572
-viterbo_spe,timed_endpoints,39353
-viterbo_spe,wire_length_um,4.57688e+06
+viterbo_spe,power_mw,63.1951
+viterbo_spe,setup_slack_ns,0.692014
+viterbo_spe,synth_cells,44649
+viterbo_spe,timed_endpoints,39359
+viterbo_spe,wire_length_um,4.77318e+06
+viterbo_spe_eco,bench_cycles,24326
+viterbo_spe_eco,bench_host_beats_per_cycle,0.9995
+viterbo_spe_eco,cell_area_um2,987369
+viterbo_spe_eco,core_area_um2,4.56776e+06
+viterbo_spe_eco,die_area_um2,4.66359e+06
+viterbo_spe_eco,excepted_endpoints,4788
+viterbo_spe_eco,exceptions,6
+viterbo_spe_eco,hold_slack_ns,0.051194
+viterbo_spe_eco,max_delays_ns,24.1667
+viterbo_spe_eco,period_ns,8.3333
+viterbo_spe_eco,power_mw,65.9394
+viterbo_spe_eco,setup_slack_ns,0.340513
+viterbo_spe_eco,synth_cells,44649
+viterbo_spe_eco,timed_endpoints,39359
+viterbo_spe_eco,wire_length_um,4.77318e+06
