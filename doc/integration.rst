@@ -7,37 +7,132 @@ block, ``viterbo_spe``, in IHP SG13G2. The ports, formats and rules are given
 in the Viterbo-SPE interface document, and the plan in the Viterbo-SPE
 specification. These notes cover what the chip needs around the block.
 
+Two databases are delivered, with one outline, one pin order and one clock
+tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Clock
+     - Signed off in run
+   * - ``viterbo_spe``, the base
+     - 115 MHz (8.6957 ns)
+     - signoff-03
+   * - ``viterbo_spe_eco``, the base after the timing ECO
+     - 120 MHz (8.3333 ns)
+     - signoff-eco-01
+
+Both come from the RTL of commit 9bccee8 and the build of commit 68dd6fe.
+Figures below name the run that gave them; the runs are recorded in ``runs/``.
+
 
 Clocks
 ------
 
-* ``clk_core`` is the only clock. The base database is signed off at 115 MHz
-  (8.6957 ns) and the ECO database at 120 MHz (8.333 ns).
-* Scan shift runs on ``clk_core`` at 25 MHz.
+* ``clk_core`` is the only clock. Scan shift runs on it at 25 MHz.
 * Every port is registered inside the block at its pins. The port budgets are
-  shares of the period, given at 120 MHz:
+  shares of the period and follow it:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Outside the block at 120 MHz (ns)
-     - Share of the period
-   * - hc_* (host command, input)
-     - 4.2
+     - Share of the period outside the block
+     - Outside at 115 MHz (ns)
+     - Outside at 120 MHz (ns)
+   * - hc_* (host command, input; hc_ready output)
      - 50.4%
-   * - hd_* (host data, output)
-     - 3.3
+     - 4.38
+     - 4.20
+   * - hd_* (host data, output; hd_ready input)
      - 39.6%
-   * - mc_* (member command, output)
-     - 4.6
+     - 3.44
+     - 3.30
+   * - mc_* (member command, output; mc_ready input)
      - 55.2%
+     - 4.80
+     - 4.60
    * - cp_* (completion, input)
-     - 3.75
      - 45.0%
+     - 3.91
+     - 3.75
 
 The chip must keep its own paths to and from these ports within the outside
-delays, at the slow corner with 5% OCV, and hold at the fast corner.
+delays, at the slow corner with 5% OCV, and hold at the fast corner. The
+delays count from the mean arrival of the clock at the block's flops.
+
+Worst port slack inside the block, functional mode, setup at the slow corner
+and hold at the fast corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base, setup at 8.6957 ns
+     - Base, hold
+     - ECO, setup at 8.3333 ns
+     - ECO, hold
+   * - hc inputs / hc_ready
+     - +1.523 / +3.163
+     - +0.089 / +0.253
+     - +1.354 / +2.994
+     - +0.089 / +0.253
+   * - hd_ready / hd outputs
+     - +1.859 / +3.656
+     - +0.211 / +0.238
+     - +1.651 / +3.448
+     - +0.211 / +0.238
+   * - mc_ready / mc outputs
+     - +1.754 / +2.473
+     - +0.162 / +0.235
+     - +1.603 / +2.322
+     - +0.162 / +0.235
+   * - cp inputs
+     - +2.349
+     - +0.056
+     - +2.160
+     - +0.056
+
+(base: run signoff-03; ECO: run signoff-eco-01)
+
+The clock tree is the same in both databases (the ECO keeps it, run eco-01).
+From the ``clk_core`` pin, functional mode, project clock report and sign-off
+of run signoff-03:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion at the flops (ns)
+     - Earliest to latest flop (ns)
+     - Skew (ns)
+     - Port registers from the mean (ns)
+     - SRAM clock lead (ns)
+   * - slow_1p08V_125C
+     - 2.111
+     - 1.975 to 2.232
+     - 0.256
+     - 0.087
+     - 0.49 to 0.64
+   * - typ_1p20V_25C
+     - 1.344
+     - not reported
+     - not reported
+     - 0.049
+     - not reported
+   * - fast_1p32V_m40C
+     - 0.910
+     - 0.868 to 0.958
+     - 0.090
+     - 0.042
+     - 0.21 to 0.29
+
+The SRAM clock pins lead the flops on purpose, so that each read has the lead
+in hand. The timing models carry the whole tree: their clock arcs take the
+insertion above, and the port budgets of the SDC views count from the mean
+arrival, so the chip balances its tree to the ``clk_core`` pin, not to the
+flops.
 
 
 Reset
@@ -47,7 +142,9 @@ Reset
 synchronizes its release with two flops on ``clk_core``. The clock must run
 while reset is released. During reset ``hc_ready``, ``hd_valid`` and
 ``mc_valid`` are low and completions are lost. In test_mode the synchronizer is
-bypassed and ``rst_n`` acts directly.
+bypassed and ``rst_n`` acts directly. The SDC bounds ``rst_n`` to the flops at
+half a period (``set_max_delay``), with no hold check; the timing models leave
+it out.
 
 
 Test
@@ -72,29 +169,65 @@ Test
      - 8
      - Chain outputs
 
-Functional mode needs scan_en = 0 and test_mode = 0. Shift mode has both at 1.
-The eight chains are stitched by location in the layout, and their lengths are
-in the netlist that is delivered.
+Functional mode needs scan_en = 0 and test_mode = 0. Shift mode has both at 1
+and is signed off at 40 ns. The eight chains are stitched by location in the
+layout; ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. Chain
+lengths (floorplan check and scan shift simulation of run signoff-03): 1,016,
+1,018, 1,016, 1,017, 1,016, 1,017, 1,016 and 1,017 flops, 8,133 in all, so
+one load takes 1,018 shift cycles. The ECO adds no flop and keeps every
+chain. The order of the flops in each chain is in the stitch log of the base
+(``build/pnr/logs/5_global.log``) and in the delivered netlist.
 
 
 Pins and supplies
 -----------------
 
-The core is currently 2,701.9 x 1,689.7 um (run place-01), recomputed from the
-netlist. The outline and the pin positions are frozen at RTL freeze, and the
-delivered LEF is the reference.
+The die is 2,723.52 x 1,712.34 um and the core 2,703.36 x 1,689.66 um in both
+databases (frozen with the RTL; floorplan check of run signoff-03). Signal
+pins sit on the die edge: 0.20 x 0.72 um on the south edge and 0.72 x 0.20 um
+on the west edge. The pin table of each database (``NAME_pins.csv``) gives
+every pin with its edge, layer, position and order.
 
-* South edge, west to east in the fabric's order: hc (x = 100 to 500 um), hd
-  (700 to 1,050), mc (1,350 to 1,700) and cp (1,950 to 2,450). These are 322
-  pins.
-* West edge: ``clk_core`` near the south corner, then ``rst_n``, ``scan_en``,
-  ``test_mode``, ``scan_in`` and ``scan_out``.
-* Signals use Metal1 to Metal5. The supply pins are the block's TopMetal1
-  vertical stripes (VDD and VSS). TopMetal2 belongs to the chip, which connects
-  its grid to the TopMetal1 stripes.
-* The block keeps its static IR drop within 3% per rail, measured from its
-  TopMetal1 pins. The drop of the chip's grid comes on top of it and must be
-  budgeted at chip level.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins, in order
+     - Position (um)
+   * - South, Metal2
+     - hc_valid, hc_ready, hc_data[0:95] (98)
+     - x = 99.84 to 500.16
+   * - South, Metal2
+     - hd_valid, hd_ready, hd_kind[0:1], hd_last, hd_data[0:63] (69)
+     - x = 699.84 to 1,050.24
+   * - South, Metal2
+     - mc_valid, mc_ready, mc_data[0:71] (74)
+     - x = 1,350.24 to 1,700.16
+   * - South, Metal2
+     - cp_valid, cp_tag[0:15], cp_data[0:63] (81)
+     - x = 1,950.24 to 2,449.92
+   * - West, Metal3
+     - clk_core, rst_n, scan_en, test_mode
+     - y = 39.90, 79.80, 120.12, 139.86
+   * - West, Metal3
+     - scan_in[n], scan_out[n] in pairs, n = 0 to 7 (16)
+     - y = 180.18 to 459.90
+
+Supplies:
+
+* The supply pins are the block's TopMetal1 straps, 4 um wide on a 60 um
+  pitch: 45 VDD straps centred at x = 55.08 + 60k um and 45 VSS straps at
+  x = 25.08 + 60k um, each over the core's height.
+* TopMetal2 and TopVia2 are the chip's. Its grid joins the straps from
+  TopMetal2 with TopVia2 arrays; it must reach every strap of both rails.
+* The block's static IR drop on the workload is 0.072% on VDD and 0.068% on
+  VSS for the base (run signoff-03) and 0.075% on VDD and 0.071% on VSS for the ECO (run
+  signoff-eco-01). The sign-off feeds every strap from its full length as an
+  ideal supply, so the drop of the chip's TopMetal2 grid and of its own feed
+  is not in these figures. That leaves the chip about 2.9% of the 3% per
+  rail, for its grid, bumps and package.
+* Power on the workload at the typical corner: 63.2 mW at 115 MHz (run
+  signoff-03) and 65.9 mW at 120 MHz (run signoff-eco-01).
 
 
 Fabric obligations
@@ -149,34 +282,116 @@ stops answering. It ends the open request with an error beat, returns every
 slot and drops the late bursts by their old epoch.
 
 
-Hand-off
---------
+Hand-off views
+--------------
 
-Two databases are delivered, the 115 MHz base and the 120 MHz ECO, each with
-its own pin order file and these views, built by ``make`` from a clean
-checkout:
+``make views-base`` and ``make views-eco`` build the views of each database
+into ``build/views/NAME`` after that database's sign-off run, and ``make
+check-views`` and ``make check-views-eco`` hold them to the database. ``make
+signoff`` runs all four. Every view names the cell ``viterbo_spe``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
    * - GDS
-     - Merged layout with the SRAM macros
+     - ``NAME.gds``, the merged layout that signs off
    * - LEF
-     - Abstract with pins, supply stripes and obstructions
+     - ``NAME.lef``, abstract with pins, supply straps and obstructions
+   * - Pin table
+     - ``NAME_pins.csv``, every pin with its edge, layer, centre, size and order
+   * - Netlists
+     - ``NAME.v`` without fill and decap cells; ``NAME.pg.v`` with VDD and VSS, without fill
    * - Liberty
-     - Timing model of the block at the sign-off corners
-   * - Netlist
-     - Gate-level Verilog after scan stitching
+     - ``NAME_slow_1p08V_125C.lib``, ``NAME_typ_1p20V_25C.lib``, ``NAME_fast_1p32V_m40C.lib``, functional mode
    * - SPEF
-     - Extracted parasitics
+     - one file a corner, the sign-off's parasitics
    * - SDC
-     - Constraints by mode, at 115 MHz for the base and 120 MHz for the ECO
+     - ``NAME_func.sdc`` at the database's period, ``NAME_shift.sdc`` at 40 ns, with resolved values
 
-The ECO database keeps the outline, pins, SRAM placement, power grid and clock
-tree of the base, so both LEF views have the same outline, pins and supply
-stripes. Its netlist is proved
-equivalent to the frozen base netlist, and it changes at most 4% of the
-standard-cell instances. Figures for timing, power and IR drop come from the
-sign-off runs recorded in ``runs/``.
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the die, except within
+the widest spacing around each pin (0.6 um on Metal1 to Metal5, 1.64 um on
+TopMetal1), and leaves TopMetal2 free.
+
+Each timing model is written in a session of its own corner, from
+constraints without a driving cell on the clock port. The models carry the
+block's on-chip variation in their setup and hold checks, but their
+clock-to-output delays are nominal: the chip applies its 5% cell derates to
+the block instance, as the check does. scan_en and test_mode have no arcs,
+because the functional mode holds them at 0.
+
+Each model was timed as the only cell of a wrapper under the SDC's port
+budgets and compared port by port with the flat database and its sign-off
+parasitics. Figures are the model's slack minus the database's, over 316
+ports, in ps; the check allows +25 (half the hold uncertainty) and -50.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base setup
+     - Base hold
+     - ECO setup
+     - ECO hold
+   * - slow_1p08V_125C
+     - -20.7 to +1.9
+     - -9.4 to +18.9
+     - -20.7 to +1.9
+     - -9.4 to +18.9
+   * - typ_1p20V_25C
+     - -15.9 to +1.9
+     - -5.4 to +15.2
+     - -15.9 to +1.9
+     - -5.4 to +15.2
+   * - fast_1p32V_m40C
+     - -13.6 to +1.3
+     - -3.0 to +11.8
+     - -13.6 to +1.3
+     - -3.0 to +11.8
+
+(base: check-views in run signoff-03; ECO: check-views-eco after run
+signoff-eco-01). The netlist, SPEF and SDC views read alone time the ports
+within 1.3 ps of the sign-off in every corner of both modes.
+
+
+What the ECO changed
+--------------------
+
+The 120 MHz database is the base after one ECO round (run eco-01). At
+8.3333 ns the base already met setup by 0.341 ns at the sign-off's
+parasitics; the worst paths end at the staging unit's push-queue room flags
+(``complete_room``, ``drop_room``) behind the slot-state lookup. Hold at the
+fast corner was 41 ps at ``A_DIN[22]`` of the reorder SRAM, under the ECO's
+50 ps margin, and the round resized one buffer on that path
+(``rebuffer3834``, ``sg13g2_buf_2`` to ``sg13g2_dlygate4sd1_1``). That is 1
+of the base's 59,069 standard cells, 0.002% of the 4% allowed; nothing was
+added, removed or moved. Outline, pins, pin order, SRAM placement, power grid
+and clock tree are unchanged (the sign-off's frozen check and the project's
+change count), and the round's netlist is proved equal to the base's register
+by register.
+
+
+Rebuilding
+----------
+
+From a clean checkout, ``make signoff`` synthesizes, lays out and signs off the
+base, runs the project's own checks, builds and checks the base's views, runs
+the ECO rounds, signs off ``viterbo_spe_eco``, runs the same checks and the
+change count on it, and builds and checks its views. The build repeats byte
+for byte at the pinned thread count (run route-02). ``make final``, ``make
+eco``, ``make views-base`` and ``make views-eco`` build single parts.
+
+
+Not checked
+-----------
+
+* No chip-level route to the abstract, and no chip LVS with ``NAME.pg.v``.
+* The SRAMs are black boxes in DRC and LVS; the kit's views are taken as
+  they are.
+* Layout density rules (the sign-off's DRC leaves density out).
+* The IR drop of the chip's grid above TopMetal1; the block's figure assumes
+  every strap fed.
+* Shift-mode timing through the Liberty models (they hold the functional mode
+  only); the netlist, SPEF and shift SDC cover it.
+* Glitch power: the workload's activity comes from a run without cell delays.

@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and 3% setup uncertainty. Placed runs use
 ideal clocks, since the tree is not built yet. WNS is given at the 8.6957 ns
-sign-off period and, in brackets, at the 8.33 ns repair target.
+sign-off period and, in brackets, at the 8.33 ns repair target (8.3333 ns, the
+ECO's period, for the ECO rows). From route-02 on, the flow scales
+capacitance and reads Liberty as the sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,66 @@ sign-off period and, in brackets, at the 8.33 ns repair target.
      - 0 DRC, LVS clean
      - 0.972 mm2 cells, 62.1 mW
      - `signoff-01 <signoff-01.rst>`_
+   * - route-02
+     - routed base, RTL of 9bccee8, outline from utilization (die one site narrower); flow against sign-off
+     - +1.407 (+1.052), flow
+     - 0
+     - +0.031
+     - 175 tracks at global route
+     - 0 router violations
+     - 55.5% utilization
+     - `route-02 <route-02.rst>`_
+   * - signoff-02
+     - full sign-off of route-02's base, clean checkout of e016eda
+     - +1.405
+     - 0
+     - +0.027
+     - not applicable
+     - 0 DRC, LVS clean
+     - 0.975 mm2 cells, 62.0 mW
+     - `signoff-02 <signoff-02.rst>`_
+   * - mutants-02
+     - mutants and coverage after CR-1 and CR-2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 27 of 30, 19 of 20; 100% lines and branches
+     - `mutants-02 <mutants-02.rst>`_
+   * - route-02 (frozen outline)
+     - routed base on the frozen outline, commit 45085fd
+     - +0.662 (+0.308), flow
+     - 0
+     - +0.047
+     - 135 tracks at global route
+     - 0 router violations
+     - 55.8% utilization
+     - `route-02 <route-02.rst>`_
+   * - signoff-03
+     - full sign-off of the base on the frozen outline, clean checkout of 68dd6fe
+     - +0.692 (+0.341 by the sign-off's parasitics)
+     - 0
+     - +0.041
+     - not applicable
+     - 0 DRC, LVS clean
+     - 0.987 mm2 cells, 63.2 mW
+     - `signoff-03 <signoff-03.rst>`_
+   * - eco-01
+     - ECO round 1 at 8.3333 ns on signoff-03's base
+     - (+0.341 before, +0.311 after by the round's extraction)
+     - 0
+     - +0.041 before, +0.055 after
+     - not applicable
+     - 0 router violations
+     - 1 cell resized (0.002%), proved equal
+     - `eco-01 <eco-01.rst>`_
+   * - signoff-eco-01
+     - full sign-off of viterbo_spe_eco, clean checkout of 68dd6fe
+     - (+0.341 at 8.3333 ns)
+     - 0
+     - +0.051
+     - not applicable
+     - 0 DRC, LVS clean
+     - 0.987 mm2 cells, 65.9 mW; frozen 0 changes
+     - `signoff-eco-01 <signoff-eco-01.rst>`_
