@@ -146,3 +146,12 @@ capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean
      - 0.987 mm2 cells, 65.9 mW; frozen 0 changes
      - `signoff-eco-01 <signoff-eco-01.rst>`_
+   * - release-1.0
+     - release runs (--release) of viterbo_spe and viterbo_spe_eco on d4733e6's files
+     - +0.692; (+0.341 at 8.3333 ns, ECO)
+     - 0
+     - +0.041 base, +0.051 ECO
+     - not applicable
+     - 0 DRC, LVS clean, both
+     - SIGNOFF PASS both, record 17 of 17
+     - `release-1.0 <release-1.0.rst>`_
