@@ -99,7 +99,8 @@ record, and the figure that counts is the sign-off's on the ECO database
   allowed. SRAM placement, the power grid's special wires and the 1,798 cells
   of the clock tree are unchanged.
 - Equivalence: the round's netlist is proved equal to the base's final
-  netlist register by register (``eqcheck`` in strict mode, EQUIVALENT).
+  netlist register by register (the equivalence check in strict mode:
+  EQUIVALENT).
 - No second round: nothing fails after round 1.
 
 Trials before this round
