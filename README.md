@@ -17,7 +17,7 @@ SRAMs on the right, logic below.*
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds this section. Both
+Release 1.0 is the commit tagged `v1.0`. Both
 release runs (`signoff run ... --release`) gave **SIGNOFF PASS**: `viterbo_spe` with 30 checks passed and
 `viterbo_spe_eco` with 31, the record check holding every main figure within
 2% of `runs/signoff.csv` (run release-1.0). They ran on the files of commit
