@@ -5,7 +5,7 @@
 # antennas by metal bridges, refills and joins the supplies.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/summary.tcl
-source $::env(ECO_DIR)/settings.tcl
+source $::env(ECO_SETTINGS)
 
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set summary [open $reports_dir/round.summary w]
@@ -28,6 +28,20 @@ set parasitics_of(before) {
 }
 set parasitics_of(after) {
   read_corner_parasitics $results_dir/after.spef
+}
+
+# A speed grade's own constraints follow the base constraints in every
+# reading, in the same mode.
+proc read_round_constraints {period {mode {}}} {
+  global eco_constraints
+  read_constraints $period $mode
+  foreach sdc $eco_constraints {
+    if {$mode ne {}} {
+      set ::env(SIGNOFF_MODE) $mode
+    }
+    read_sdc $sdc
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  }
 }
 
 proc extracted {name} {
@@ -73,7 +87,7 @@ proc report_timing_state {name} {
     {report_checks -path_delay max -scene slow -group_path_count 5 -fields {slew capacitance fanout} -digits 4}
   tee -file $reports_dir/$name.paths.rpt -append -quiet \
     {report_checks -path_delay min -scene fast -group_path_count 5 -fields {slew capacitance fanout} -digits 4}
-  read_constraints $eco_period func
+  read_round_constraints $eco_period func
   load_parasitics $name
   note [format "%-8s func mode: setup wns slow %.4f  hold wns fast %.4f" $name \
           [worst_slack max slow] [worst_slack min fast]]
@@ -82,7 +96,7 @@ proc report_timing_state {name} {
   # A second reading of the constraints keeps the functional mode's case
   # analysis unless it is taken off.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  read_constraints $eco_period
+  read_round_constraints $eco_period
   load_parasitics $name
   return [list $setup $hold]
 }
@@ -100,10 +114,17 @@ proc cell_states {} {
 # DATABASE
 read_db $::env(ECO_FROM)
 set ::clock_tree_built 1
-read_constraints $eco_period
+read_round_constraints $eco_period
 set_dont_use $dont_use_cells
 set_wire_values
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Registers and clock gates keep their cells where the settings hold them, so
+# that no clock leaf net is routed again and every sink keeps its arrival.
+if {$eco_hold_registers} {
+  set_dont_touch [all_registers -cells]
+  note "registers held [llength [all_registers -cells]]"
+}
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -7,3 +7,5 @@ set eco_setup_margin 0.02              ;# ns: the agreement bound of the round's
 set eco_hold_margin 0.05
 set eco_change_limit 4.0               ;# percent of the base's standard cells, over all rounds
 set eco_report_ends 100                ;# endpoints listed before and after a round
+set eco_constraints {}                 ;# the base constraints alone
+set eco_hold_registers 0               ;# the round had no register on a path to mend
