@@ -1,7 +1,8 @@
 # TIMING ECO
 # Each round runs eco/round.tcl in the router on the previous round's
-# database (the base's final database for the first), and its netlist is
-# proved equal to the base's final netlist register by register.
+# database, and its netlist is proved equal to the base's final netlist
+# register by register. The 120 MHz rounds start from the base's final
+# database, the 130 MHz rounds from the released 120 MHz database.
 ECO_DIR := $(BUILD)/eco
 ECO_ROUNDS ?= 1
 ECO_BASE := $(PNR_DIR)/final
@@ -9,70 +10,86 @@ ECO_EQ_LIBS = $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,$(PNR_SRAMS),$(PDK)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 ECO_LAST := $(ECO_DIR)/round$(lastword $(ECO_ROUNDS))
 
-.PHONY: eco eco-rounds
+ECO130_DIR := $(BUILD)/eco130
+ECO130_ROUNDS ?= 1
+ECO130_LAST := $(ECO130_DIR)/round$(lastword $(ECO130_ROUNDS))
+
+.PHONY: eco eco130
 
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(foreach round,$(ECO_ROUNDS),$(ECO_DIR)/round$(round)/proved.sha256)
 
-eco_from = $(if $(filter 1,$1),$(ECO_BASE),$(ECO_DIR)/round$(word $(words $(wordlist 1,$(shell expr $1 - 1),$(ECO_ROUNDS))),$(ECO_ROUNDS))/final)
+eco130: $(ECO130_DIR)/final.def $(ECO130_DIR)/final.gds \
+	$(foreach round,$(ECO130_ROUNDS),$(ECO130_DIR)/round$(round)/proved.sha256)
 
-# The sign-off's parasitics of a round's start: of the base for the first
-# round, of the previous round's database after that.
-eco_start_config = $(if $(filter 1,$1),$(CONFIG),signoff/$(TOP)_eco.toml -D eco_db=$2)
+# $(call eco_from,ROUND,ROUNDS,DIR,FIRST START): the database a round starts from
+eco_from = $(if $(filter $(firstword $2),$1),$4,$3/round$(word $(words $(wordlist 1,$(shell expr $1 - 1),$2)),$2)/final)
 
-# $(call eco_round,N,PREVIOUS)
+# The sign-off's parasitics of a round's start
+eco_start_config = $(if $(filter $(ECO_BASE),$1),$(CONFIG),$2 -D eco_db=$1)
+
+# $(call eco_round,DIR,N,PREVIOUS,SETTINGS,CONFIG)
 define eco_round
-$(ECO_DIR)/round$1/start/parasitics/slow_1p08V_125C.spef $(ECO_DIR)/round$1/start/parasitics/fast_1p32V_m40C.spef &: $2.def $2.gds
-	@echo "eco: sign-off parasitics of $2"
-	@mkdir -p $(ECO_DIR)
-	@signoff run $(call eco_start_config,$1,$2) --only parasitics --out $(ECO_DIR)/round$1/start -j 4 \
-		> $(ECO_DIR)/round$1.start.log 2>&1 || { tail -n 20 $(ECO_DIR)/round$1.start.log; exit 1; }
+$1/round$2/start/parasitics/slow_1p08V_125C.spef $1/round$2/start/parasitics/fast_1p32V_m40C.spef &: $3.def $3.gds
+	@echo "eco: sign-off parasitics of $3"
+	@mkdir -p $1
+	@signoff run $(call eco_start_config,$3,$5) --only parasitics --out $1/round$2/start -j 4 \
+		> $1/round$2.start.log 2>&1 || { tail -n 20 $1/round$2.start.log; exit 1; }
 
-$(ECO_DIR)/round$1/inputs.sha256: $2.odb $(ECO_DIR)/round$1/start/parasitics/slow_1p08V_125C.spef eco/round.tcl eco/settings.tcl $(PNR_COMMON) pnr-inputs
+$1/round$2/inputs.sha256: $3.odb $1/round$2/start/parasitics/slow_1p08V_125C.spef eco/round.tcl $4 \
+		$(if $(filter $(ECO_DIR),$1),,constraints/$(TOP)_eco130.sdc) $(PNR_COMMON) pnr-inputs
 	@mkdir -p $$(@D)
-	@{ echo "eco round $1 threads $(PNR_THREADS)"; $(PNR_TOOL) --version; \
-	   sha256sum $2.def $(ECO_DIR)/round$1/start/parasitics/*.spef eco/round.tcl eco/settings.tcl $(PNR_COMMON); } > $$@.new
+	@{ echo "eco round $2 threads $(PNR_THREADS)"; $(PNR_TOOL) --version; \
+	   sha256sum $3.def $1/round$2/start/parasitics/*.spef eco/round.tcl $4 \
+	   $(if $(filter $(ECO_DIR),$1),,constraints/$(TOP)_eco130.sdc) $(PNR_COMMON); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(ECO_DIR)/round$1/final.odb $(ECO_DIR)/round$1/final.def $(ECO_DIR)/round$1/final.v &: $(ECO_DIR)/round$1/inputs.sha256
-	@echo "eco: round $1 from $2.odb"
-	@rm -f $(ECO_DIR)/round$1/final.*
-	@mkdir -p $(ECO_DIR)/round$1/reports
+$1/round$2/final.odb $1/round$2/final.def $1/round$2/final.v &: $1/round$2/inputs.sha256
+	@echo "eco: round $2 in $1 from $3.odb"
+	@rm -f $1/round$2/final.*
+	@mkdir -p $1/round$2/reports
 	@start=$$$$(date +%s); \
-	FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/eco ECO_FROM=$(abspath $2.odb) \
-	ECO_START_SPEF=$(abspath $(ECO_DIR)/round$1/start/parasitics) \
-	RESULTS_DIR=$(abspath $(ECO_DIR)/round$1) REPORTS_DIR=$(abspath $(ECO_DIR)/round$1)/reports \
+	FLOW_DIR=$(CURDIR)/flow ECO_SETTINGS=$(CURDIR)/$4 ECO_FROM=$(abspath $3.odb) \
+	ECO_START_SPEF=$(abspath $1/round$2/start/parasitics) \
+	RESULTS_DIR=$(abspath $1/round$2) REPORTS_DIR=$(abspath $1/round$2)/reports \
 	DESIGN_NAME=$(TOP) SDC_FILE=$(abspath $(PNR_SDC)) PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) \
-	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit eco/round.tcl > $(ECO_DIR)/round$1/round.log 2>&1 \
-		|| { rm -f $(ECO_DIR)/round$1/final.*; tail -n 30 $(ECO_DIR)/round$1/round.log; exit 1; }; \
-	echo "eco: round $1 done in $$$$(( $$$$(date +%s) - start )) s"
-	@cat $(ECO_DIR)/round$1/reports/round.summary
+	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit eco/round.tcl > $1/round$2/round.log 2>&1 \
+		|| { rm -f $1/round$2/final.*; tail -n 30 $1/round$2/round.log; exit 1; }; \
+	echo "eco: round $2 done in $$$$(( $$$$(date +%s) - start )) s"
+	@cat $1/round$2/reports/round.summary
 
 # Equivalence with the base's final netlist, register by register. The
 # checker refuses paths through links and inputs in its working folder.
-$(ECO_DIR)/round$1/proved.sha256: $(ECO_DIR)/round$1/final.v $(ECO_BASE).v
-	@rm -rf $(ECO_DIR)/round$1/eq $$@
-	@mkdir -p $(ECO_DIR)/round$1/eq/in
-	@cp $(ECO_BASE).v $(ECO_DIR)/round$1/eq/in/base.v
-	@cp $(ECO_DIR)/round$1/final.v $(ECO_DIR)/round$1/eq/in/round.v
-	@cd $$$$(realpath $(ECO_DIR)/round$1/eq) && eqcheck in/base.v in/round.v --top $(TOP) --paired \
+$1/round$2/proved.sha256: $1/round$2/final.v $(ECO_BASE).v
+	@rm -rf $1/round$2/eq $$@
+	@mkdir -p $1/round$2/eq/in
+	@cp $(ECO_BASE).v $1/round$2/eq/in/base.v
+	@cp $1/round$2/final.v $1/round$2/eq/in/round.v
+	@cd $$$$(realpath $1/round$2/eq) && eqcheck in/base.v in/round.v --top $(TOP) --paired \
 		--clock clk_core $(addprefix --lib ,$(ECO_EQ_LIBS)) --threads 4 --wall 1800 \
 		--report report.json --log eqcheck.log > eqcheck.out 2>&1 \
-		|| { echo "eco: round $1 is not proved equal to the base (eqcheck exit $$$$?)"; tail -n 20 eqcheck.out; exit 1; }
-	@echo "eco: round $1 proved equal to the base: $$$$(grep -h -m1 -i 'verdict\|equivalent' $(ECO_DIR)/round$1/eq/eqcheck.out)"
-	@sha256sum $(ECO_BASE).v $(ECO_DIR)/round$1/final.v > $$@
+		|| { echo "eco: round $2 in $1 is not proved equal to the base (eqcheck exit $$$$?)"; tail -n 20 eqcheck.out; exit 1; }
+	@echo "eco: round $2 in $1 proved equal to the base: $$$$(grep -h -m1 -i 'verdict\|equivalent' $1/round$2/eq/eqcheck.out)"
+	@sha256sum $(ECO_BASE).v $1/round$2/final.v > $$@
 endef
 
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(call eco_from,$(round)))))
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(ECO_DIR),$(round),$(call eco_from,$(round),$(ECO_ROUNDS),$(ECO_DIR),$(ECO_BASE)),eco/settings.tcl,$(ECO_CONFIG))))
+$(foreach round,$(ECO130_ROUNDS),$(eval $(call eco_round,$(ECO130_DIR),$(round),$(call eco_from,$(round),$(ECO130_ROUNDS),$(ECO130_DIR),$(ECO_DIR)/final),eco/settings130.tcl,$(ECO130_CONFIG))))
 
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_LAST)/final.odb $(ECO_LAST)/final.def $(ECO_LAST)/final.v
-	cp $(ECO_LAST)/final.odb $(ECO_LAST)/final.def $(ECO_LAST)/final.v $(ECO_DIR)/
+# $(call eco_final,DIR,LAST ROUND)
+define eco_final
+$1/final.odb $1/final.def $1/final.v &: $2/final.odb $2/final.def $2/final.v
+	cp $2/final.odb $2/final.def $2/final.v $1/
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
-	@echo "gds: merging $@"
-	@rm -f $@
-	@mkdir -p $(ECO_DIR)/logs
-	@$(GDS_TOOL) -b -zz -r flow/merge_gds.py -rd design=$(abspath $<) -rd output=$(abspath $@) \
+$1/final.gds: $1/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
+	@echo "gds: merging $$@"
+	@rm -f $$@
+	@mkdir -p $1/logs
+	@$(GDS_TOOL) -b -zz -r flow/merge_gds.py -rd design=$$(abspath $$<) -rd output=$$(abspath $$@) \
 		-rd tech=$(PNR_PLATFORM)/sg13g2.lyt -rd layer_map=$(PNR_PLATFORM)/sg13g2.map \
 		-rd lefs="$(PNR_GDS_LEFS)" -rd cells="$(PNR_GDS_CELLS)" -rd top=$(TOP) \
-		> $(ECO_DIR)/logs/final_gds.log 2>&1 \
-		|| { rm -f $@; tail -n 30 $(ECO_DIR)/logs/final_gds.log; exit 1; }
+		> $1/logs/final_gds.log 2>&1 \
+		|| { rm -f $$@; tail -n 30 $1/logs/final_gds.log; exit 1; }
+endef
+
+$(eval $(call eco_final,$(ECO_DIR),$(ECO_LAST)))
+$(eval $(call eco_final,$(ECO130_DIR),$(ECO130_LAST)))
