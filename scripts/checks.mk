@@ -71,3 +71,43 @@ eco-changes-fails:
 	$(call eco_case,unparsed_line,2,ECO CHANGES FAIL: cannot run: .*eco_unparsed_line.def:54: COMPONENTS: unparsed line,tests/cases/eco_unparsed_line.def)
 	$(call eco_case,missing_file,2,ECO CHANGES FAIL: cannot run: .*eco_missing.def: No such file,tests/cases/eco_missing.def)
 	@echo "eco-changes-fails: every case gave its expected result"
+
+# ENDPOINTS BY CLASS
+# Endpoints of a sign-off run by class and every SRAM read capture path, for
+# the record of an ECO round: ENDPOINTS_RUN is the run of the round's start,
+# ENDPOINTS_AFTER that of its database.
+ENDPOINTS_RUN ?= $(BUILD)/signoff/eco130-01
+ENDPOINTS_AFTER ?=
+ENDPOINTS_DIR ?= $(BUILD)/endpoints
+ENDPOINTS_CASE := tests/cases/endpoints
+ENDPOINTS = $(PYTHON) scripts/eco_endpoints.py
+
+.PHONY: eco-endpoints eco-endpoints-fails
+
+eco-endpoints:
+	@mkdir -p $(ENDPOINTS_DIR)
+	$(ENDPOINTS) $(ENDPOINTS_RUN) $(if $(ENDPOINTS_AFTER),--after $(ENDPOINTS_AFTER)) \
+		--captures $(ENDPOINTS_DIR)/captures.tsv | tee $(ENDPOINTS_DIR)/summary.tsv
+
+# The written run must be read, and a slack line with a field missing or a
+# run without its shift mode must stop the script.
+eco-endpoints-fails:
+	@rm -rf $(ENDPOINTS_DIR)/cases
+	@mkdir -p $(ENDPOINTS_DIR)/cases
+	@$(ENDPOINTS) $(ENDPOINTS_CASE) > $(ENDPOINTS_DIR)/cases/good.log 2>&1 \
+		|| { echo "eco-endpoints-fails: $(ENDPOINTS_CASE) was refused"; cat $(ENDPOINTS_DIR)/cases/good.log; exit 1; }
+	@grep -q '^func	setup	slow_1p08V_125C	logic	2	1	' $(ENDPOINTS_DIR)/cases/good.log \
+		|| { echo "eco-endpoints-fails: $(ENDPOINTS_CASE) read wrongly"; cat $(ENDPOINTS_DIR)/cases/good.log; exit 1; }
+	@cp -r $(ENDPOINTS_CASE) $(ENDPOINTS_DIR)/cases/unparsed
+	@printf 'slack\tmax\tsetup\t0\t0.100000\tu_staging.drop_room$$_DFF_PN1_/D\n' \
+		>> $(ENDPOINTS_DIR)/cases/unparsed/timing/func/slow_1p08V_125C/sta.tsv
+	@cp -r $(ENDPOINTS_CASE) $(ENDPOINTS_DIR)/cases/no_shift
+	@rm -r $(ENDPOINTS_DIR)/cases/no_shift/timing/shift
+	@for case in unparsed no_shift; do \
+	  status=0; $(ENDPOINTS) $(ENDPOINTS_DIR)/cases/$$case > $(ENDPOINTS_DIR)/cases/$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 2 ] || ! grep -q '^ENDPOINTS FAIL: cannot run' $(ENDPOINTS_DIR)/cases/$$case.log; then \
+	    echo "eco-endpoints-fails: $$case gave exit $$status"; cat $(ENDPOINTS_DIR)/cases/$$case.log; exit 1; \
+	  fi; \
+	  echo "$$case: exit $$status, $$(grep '^ENDPOINTS FAIL' $(ENDPOINTS_DIR)/cases/$$case.log)"; \
+	done
+	@echo "eco-endpoints-fails: the written run was read and both spoilt runs were refused"

@@ -46,6 +46,7 @@ step xcheck-bad-input make xcheck-fails
 
 # ECO CHECK ON WRITTEN CASES
 step eco-changes-bad-input make eco-changes-fails
+step eco-endpoints-bad-input make eco-endpoints-fails
 
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
