@@ -75,9 +75,11 @@ eco-changes-fails:
 # ENDPOINTS BY CLASS
 # Endpoints of a sign-off run by class and every SRAM read capture path, for
 # the record of an ECO round: ENDPOINTS_RUN is the run of the round's start,
-# ENDPOINTS_AFTER that of its database.
+# ENDPOINTS_AFTER that of its database, ENDPOINTS_OWN the round's own setup
+# list of its database.
 ENDPOINTS_RUN ?= $(BUILD)/signoff/eco130-01
 ENDPOINTS_AFTER ?=
+ENDPOINTS_OWN ?=
 ENDPOINTS_DIR ?= $(BUILD)/endpoints
 ENDPOINTS_CASE := tests/cases/endpoints
 ENDPOINTS = $(PYTHON) scripts/eco_endpoints.py
@@ -87,10 +89,11 @@ ENDPOINTS = $(PYTHON) scripts/eco_endpoints.py
 eco-endpoints:
 	@mkdir -p $(ENDPOINTS_DIR)
 	$(ENDPOINTS) $(ENDPOINTS_RUN) $(if $(ENDPOINTS_AFTER),--after $(ENDPOINTS_AFTER)) \
-		--captures $(ENDPOINTS_DIR)/captures.tsv | tee $(ENDPOINTS_DIR)/summary.tsv
+		$(if $(ENDPOINTS_OWN),--own $(ENDPOINTS_OWN)) --captures $(ENDPOINTS_DIR)/captures.tsv | tee $(ENDPOINTS_DIR)/summary.tsv
 
-# The written run must be read, and a slack line with a field missing or a
-# run without its shift mode must stop the script.
+# The written run must be read, and a slack line with a field missing, a run
+# without its shift mode or a round's endpoint that the run does not time must
+# stop the script.
 eco-endpoints-fails:
 	@rm -rf $(ENDPOINTS_DIR)/cases
 	@mkdir -p $(ENDPOINTS_DIR)/cases
@@ -103,11 +106,15 @@ eco-endpoints-fails:
 		>> $(ENDPOINTS_DIR)/cases/unparsed/timing/func/slow_1p08V_125C/sta.tsv
 	@cp -r $(ENDPOINTS_CASE) $(ENDPOINTS_DIR)/cases/no_shift
 	@rm -r $(ENDPOINTS_DIR)/cases/no_shift/timing/shift
-	@for case in unparsed no_shift; do \
-	  status=0; $(ENDPOINTS) $(ENDPOINTS_DIR)/cases/$$case > $(ENDPOINTS_DIR)/cases/$$case.log 2>&1 || status=$$?; \
+	@printf '0.150000\tu_staging.drop_room$$_DFF_PN1_/D\tu_reorder.drop_slot[4]$$_DFFE_PN0P_/Q\n' \
+		> $(ENDPOINTS_DIR)/cases/own_untimed.tsv
+	@for case in unparsed no_shift own_untimed; do \
+	  status=0; run=$(ENDPOINTS_DIR)/cases/$$case; \
+	  if [ $$case = own_untimed ]; then run="$(ENDPOINTS_CASE) --after $(ENDPOINTS_CASE) --own $$run.tsv"; fi; \
+	  $(ENDPOINTS) $$run > $(ENDPOINTS_DIR)/cases/$$case.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 2 ] || ! grep -q '^ENDPOINTS FAIL: cannot run' $(ENDPOINTS_DIR)/cases/$$case.log; then \
 	    echo "eco-endpoints-fails: $$case gave exit $$status"; cat $(ENDPOINTS_DIR)/cases/$$case.log; exit 1; \
 	  fi; \
 	  echo "$$case: exit $$status, $$(grep '^ENDPOINTS FAIL' $(ENDPOINTS_DIR)/cases/$$case.log)"; \
 	done
-	@echo "eco-endpoints-fails: the written run was read and both spoilt runs were refused"
+	@echo "eco-endpoints-fails: the written run was read and the three spoilt inputs were refused"

@@ -98,6 +98,48 @@ def capture_paths(run):
             if endpoint_class('setup', end, start) == 'sram read capture'}
 
 
+def read_own(path):
+    own = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip('\n').split('\t')
+            try:
+                slack = float(fields[0])
+            except ValueError:
+                raise RunError(f'{path}:{number}: unparsed line')
+            if len(fields) != 3:
+                raise RunError(f'{path}:{number}: unparsed line')
+            own[fields[1]] = slack
+    if not own:
+        raise RunError(f'{path}: no endpoint')
+    return own
+
+
+def compare_own(own_path, run):
+    own = read_own(own_path)
+    signoff = capture_all(run)
+    rows = []
+    for end, slack in own.items():
+        if end not in signoff:
+            raise RunError(f'{run}: endpoint {end} of the round is not timed')
+        rows.append((signoff[end] - slack, end, slack, signoff[end]))
+    rows.sort(key=lambda row: -abs(row[0]))
+    differences = [abs(row[0]) for row in rows]
+    print(f'# round\'s own setup slack against the sign-off\'s, {len(rows)} endpoints: '
+          f'mean difference {sum(differences) / len(rows) * 1000:.1f} ps, largest {differences[0] * 1000:.1f} ps, '
+          f'{sum(1 for d in differences if d > 0.02)} over 20 ps, '
+          f'sign-off below the round at {sum(1 for row in rows if row[0] < 0)}')
+    print('sign-off less round ns\tendpoint\tround ns\tsign-off ns')
+    below = sorted(rows)[:3]
+    for difference, end, slack, other in rows[:10] + [row for row in below if row not in rows[:10]]:
+        print(f'{difference:+.4f}\t{end}\t{slack:.4f}\t{other:.4f}')
+
+
+def capture_all(run):
+    side, corner, kinds = CHECKS['setup']
+    return {end: slack for (kind, end), (slack, start) in read_slacks(run, 'func', corner, side, kinds).items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('run', help='output folder of a sign-off run with its timing group')
@@ -105,6 +147,8 @@ def main():
     parser.add_argument('--setup-margin', type=float, default=0.10)
     parser.add_argument('--hold-margin', type=float, default=0.05)
     parser.add_argument('--captures', help='write every SRAM read capture path with its setup slack here')
+    parser.add_argument('--own', help="the round's own setup list of its database (slack, endpoint, startpoint), "
+                        'held to the sign-off run given with --after')
     arguments = parser.parse_args()
 
     try:
@@ -132,6 +176,10 @@ def main():
             worst_before = min(before.values())
             print(f'# sram read capture paths: {len(before)}, worst before {worst_before[0]:.4f}'
                   + (f', worst after {min(after.values())[0]:.4f}' if after else ''))
+        if arguments.own:
+            if not arguments.after:
+                raise RunError('--own needs --after')
+            compare_own(arguments.own, arguments.after)
     except (RunError, OSError) as error:
         print(f'ENDPOINTS FAIL: cannot run: {error}')
         return 2
