@@ -26,10 +26,11 @@ check-floorplan-fails: $(FLOORPLAN_DEF)
 	@grep -A2 '^FAIL pins' $(BUILD)/pnr/check_floorplan_bad.log
 	@echo "check-floorplan-fails: refused as expected"
 
-# The routed layout; LAYOUT_DEF=$(BUILD)/eco/final.def draws the ECO database.
+# The routed layout with its cells coloured by unit; LAYOUT_DEF=$(BUILD)/eco/final.def
+# draws the ECO database. Highlights and labels need the GUI, run offscreen.
 layout-image: $(LAYOUT_DEF)
 	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_IMAGE=$(abspath $(LAYOUT_IMAGE)) QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/pnr/layout_image.log 2>&1 \
+	$(OPENROAD) -gui -no_splash -exit scripts/layout_image.tcl > $(BUILD)/pnr/layout_image.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/pnr/layout_image.log; exit 1; }
 	@echo "layout image in $(LAYOUT_IMAGE)"
 
