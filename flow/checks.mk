@@ -36,17 +36,78 @@ layout-image: $(LAYOUT_DEF)
 
 # CLOCK TREE CHECK
 # Skew and insertion at the port registers and the SRAM clock lead, on the
-# extracted final layout in the functional sign-off mode.
+# extracted final layout in the functional sign-off mode. The arrival of every
+# clock sink goes to sinks.tsv, and any database but the base is held to the
+# base's table (CLOCK_BASE, left empty for no comparison).
 CLOCK_DEF ?= $(BUILD)/pnr/final.def
 CLOCK_DIR := $(BUILD)/pnr/clock
+CLOCK_BASE_DEF := $(BUILD)/pnr/final.def
+CLOCK_BASE_TABLE := $(BUILD)/pnr/clock/sinks.tsv
+CLOCK_BASE ?= $(if $(filter $(abspath $(CLOCK_BASE_DEF)),$(abspath $(CLOCK_DEF))),,$(CLOCK_BASE_TABLE))
 
-.PHONY: clock-report
+# $(call clock_report,DEF,DIR,BASE TABLE)
+clock_report = PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) CLOCK_DEF=$(abspath $1) \
+	CLOCK_REPORT=$(abspath $2)/clock_report.txt CLOCK_SINKS=$(abspath $2)/sinks.tsv \
+	CLOCK_BASE=$(if $3,$(abspath $3)) SDC_FILE=$(abspath constraints/$(TOP).sdc) \
+	RESULTS_DIR=$(abspath $2) REPORTS_DIR=$(abspath $2) \
+	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $2/clock_report.log 2>&1
 
-clock-report: $(CLOCK_DEF)
+.PHONY: clock-report clock-report-fails
+
+clock-report: $(CLOCK_DEF) $(CLOCK_BASE)
 	@mkdir -p $(CLOCK_DIR)
-	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) CLOCK_DEF=$(abspath $(CLOCK_DEF)) \
-	CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt SDC_FILE=$(abspath constraints/$(TOP).sdc) \
-	RESULTS_DIR=$(abspath $(CLOCK_DIR)) REPORTS_DIR=$(abspath $(CLOCK_DIR)) \
-	$(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
-		|| { grep -v '^\[INFO' $(CLOCK_DIR)/clock_report.log | tail -n 30; exit 1; }
-	@grep -v '^\[' $(CLOCK_DIR)/clock_report.log | grep -v '^$$' | tail -n 22
+	$(call clock_report,$(CLOCK_DEF),$(CLOCK_DIR),$(CLOCK_BASE)) \
+		|| { grep -v '^\[INFO' $(CLOCK_DIR)/clock_report.log | tail -n 40; exit 1; }
+	@grep -v '^\[' $(CLOCK_DIR)/clock_report.log | sed -n '/^corner /,$$p' | grep -v '^$$'
+
+# CLOCK TREE CHECK REFUSALS
+# A missing base table, a spoilt one and one without the least leads must each
+# stop the report, and so must the ECO database with one leaf wire moved
+# (tests/cases/clock_wire_moved.txt). The moved wire must fail the report on
+# the flops of that net alone.
+CLOCK_BAD_CASE := tests/cases/clock_wire_moved.txt
+CLOCK_BAD_SOURCE := $(BUILD)/eco/final.def
+CLOCK_BAD_DIR := $(BUILD)/clock_bad
+
+# $(call clock_refusal,CASE,DEF,BASE TABLE,FAIL LINE)
+define clock_refusal
+	@mkdir -p $(CLOCK_BAD_DIR)/$1
+	@$(call clock_report,$2,$(CLOCK_BAD_DIR)/$1,$3); status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "clock-report-fails: the $1 case ended with status $$status, not 1"; \
+	  grep -v '^\[INFO' $(CLOCK_BAD_DIR)/$1/clock_report.log | tail -n 20; exit 1; \
+	fi
+	@grep -q "^FAIL clock report: $4" $(CLOCK_BAD_DIR)/$1/clock_report.log \
+		&& [ $$(grep -c '^FAIL' $(CLOCK_BAD_DIR)/$1/clock_report.log) -eq 1 ] \
+		|| { echo "clock-report-fails: the $1 case failed for another reason"; \
+		     grep -v '^\[INFO' $(CLOCK_BAD_DIR)/$1/clock_report.log | tail -n 20; exit 1; }
+	@echo "$1: `grep '^FAIL' $(CLOCK_BAD_DIR)/$1/clock_report.log`"
+endef
+
+clock-report-fails: $(CLOCK_BASE_TABLE) $(CLOCK_BAD_SOURCE) $(CLOCK_BAD_CASE)
+	@mkdir -p $(CLOCK_BAD_DIR)
+	@rm -f $(CLOCK_BAD_DIR)/missing.tsv
+	$(call clock_refusal,no_table,$(CLOCK_BAD_SOURCE),$(CLOCK_BAD_DIR)/missing.tsv,cannot read the base table)
+	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$3 = "-" } { print }' $(CLOCK_BASE_TABLE) > $(CLOCK_BAD_DIR)/spoilt.tsv
+	$(call clock_refusal,spoilt_table,$(CLOCK_BAD_SOURCE),$(CLOCK_BAD_DIR)/spoilt.tsv,cannot read the base table)
+	@awk -F '\t' '$$2 != "least_lead"' $(CLOCK_BASE_TABLE) > $(CLOCK_BAD_DIR)/no_lead.tsv
+	$(call clock_refusal,no_lead,$(CLOCK_BAD_SOURCE),$(CLOCK_BAD_DIR)/no_lead.tsv,the base table has no least lead)
+	@mkdir -p $(CLOCK_BAD_DIR)/moved
+	python3 scripts/clock_wire_detour.py $(CLOCK_BAD_CASE) $(CLOCK_BAD_SOURCE) \
+		$(CLOCK_BAD_DIR)/moved/final.def $(CLOCK_BAD_DIR)/moved/pins.txt
+	@cut -f 1 $(CLOCK_BASE_TABLE) | grep -Fx -f $(CLOCK_BAD_DIR)/moved/pins.txt > $(CLOCK_BAD_DIR)/moved/net_sinks.txt \
+		|| { echo "clock-report-fails: the moved net has no sink in $(CLOCK_BASE_TABLE)"; exit 1; }
+	$(call clock_refusal,moved,$(CLOCK_BAD_DIR)/moved/final.def,$(CLOCK_BASE_TABLE),`wc -l < $(CLOCK_BAD_DIR)/moved/net_sinks.txt` clock sinks differ from the base)
+	@grep '^over ' $(CLOCK_BAD_DIR)/moved/clock_report.log | awk '{ print $$NF }' | sort > $(CLOCK_BAD_DIR)/moved/over.txt
+	@sort $(CLOCK_BAD_DIR)/moved/net_sinks.txt | cmp -s - $(CLOCK_BAD_DIR)/moved/over.txt \
+		|| { echo "clock-report-fails: the sinks over the limit are not those of the moved net"; \
+		     grep '^over ' $(CLOCK_BAD_DIR)/moved/clock_report.log; exit 1; }
+	@grep '^over ' $(CLOCK_BAD_DIR)/moved/clock_report.log
+	@echo "clock-report-fails: refused as expected"
+
+# The base table is made here rather than by a recursive make, so that options
+# given to this make (-o among them) apply to it too.
+$(CLOCK_BASE_TABLE): $(CLOCK_BASE_DEF)
+	@mkdir -p $(@D)
+	$(call clock_report,$(CLOCK_BASE_DEF),$(@D),) \
+		|| { rm -f $@; grep -v '^\[INFO' $(@D)/clock_report.log | tail -n 40; exit 1; }
