@@ -932,6 +932,11 @@ def check_files(report, views, gds, parasitics):
 TIMED = [(corner, 'func') for corner in CORNERS] + [(CORNERS[0], 'shift')]
 
 
+def constraint_files(arguments, mode):
+    """The project SDC, then in the functional mode the level's own, as its sign-off reads them."""
+    return [arguments.sdc] + (arguments.func_sdc if mode == 'func' else [])
+
+
 def first_sessions(arguments, views, common):
     sessions = []
     for corner, mode in TIMED:
@@ -939,7 +944,7 @@ def first_sessions(arguments, views, common):
             **common, 'VIEWS_SESSION': 'database', 'VIEWS_CORNER': corner, 'VIEWS_MODE': mode,
             'VIEWS_PERIOD': str(arguments.period), 'VIEWS_DEF': os.path.abspath(arguments.def_file),
             'VIEWS_SPEF': os.path.abspath(os.path.join(arguments.parasitics, f'{corner}.spef')),
-            'VIEWS_PROJECT_SDC': os.path.abspath(arguments.sdc),
+            'VIEWS_PROJECT_SDC': ' '.join(os.path.abspath(path) for path in constraint_files(arguments, mode)),
             'VIEWS_RESULT': os.path.abspath(os.path.join(arguments.work, f'database_{mode}_{corner}.txt'))}))
         sessions.append((f'handoff_{mode}_{corner}', 'sta', {
             **common, 'VIEWS_SESSION': 'handoff', 'VIEWS_CORNER': corner, 'VIEWS_TOP': arguments.top,
@@ -1016,6 +1021,8 @@ def main():
     parser.add_argument('--parasitics', required=True, help='folder of the sign-off SPEF files')
     parser.add_argument('--period', required=True, type=float, help='functional period of the database, ns')
     parser.add_argument('--sdc', required=True, help='project constraints')
+    parser.add_argument('--func-sdc', action='append', default=[],
+                        help='constraints of the level, read after --sdc in the functional mode (repeatable)')
     parser.add_argument('--settings', required=True, help='flow settings')
     parser.add_argument('--pin-order', required=True)
     parser.add_argument('--tech-lef', required=True)
@@ -1032,6 +1039,11 @@ def main():
     report = Report(arguments.top)
     try:
         views = view_paths(arguments.views, arguments.name)
+        for path in [arguments.sdc] + arguments.func_sdc:
+            if not os.path.isfile(path):
+                raise CheckError(f'no constraints file {path}')
+        if arguments.func_sdc:
+            print(f'constraints: {arguments.sdc}, then {", ".join(arguments.func_sdc)} in the functional mode')
         shutil.rmtree(arguments.work, ignore_errors=True)
         os.makedirs(arguments.work)
         if arguments.case:

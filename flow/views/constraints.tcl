@@ -17,7 +17,7 @@ foreach corner $view_corners {
   read_spef -corner $corner $::env(VIEWS_SPEF_DIR)/$corner.spef
 }
 
-read_signoff_constraints $::env(SDC_FILE) $mode $::env(VIEWS_PERIOD)
+read_signoff_constraints $::env(SDC_FILES) $mode $::env(VIEWS_PERIOD)
 write_sdc -no_timestamp -digits 6 $output
 
 # The file must stand alone: no sourced helper, no environment variable and

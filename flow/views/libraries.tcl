@@ -50,10 +50,10 @@ proc read_layout_libraries {} {
 }
 
 # SIGN-OFF CONSTRAINTS
-# The project SDC is read as sign-off reads it: the tree is built, the mode is
-# set, and the functional period is the database's own. Shift keeps the 40 ns
-# of the SDC.
-proc read_signoff_constraints {sdc_file mode period} {
+# The SDC files are read in order as sign-off reads them: the tree is built,
+# the mode is set, and the functional period is the database's own. Shift
+# keeps the 40 ns of the SDC.
+proc read_signoff_constraints {sdc_files mode period} {
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
   if {$mode eq "func"} {
@@ -61,7 +61,9 @@ proc read_signoff_constraints {sdc_file mode period} {
   } else {
     unset -nocomplain ::env(CLOCK_PERIOD)
   }
-  read_sdc $sdc_file
+  foreach sdc_file $sdc_files {
+    read_sdc $sdc_file
+  }
   unset -nocomplain ::env(SIGNOFF_MODE) ::env(CLOCK_PERIOD)
   set_propagated_clock [all_clocks]
 }

@@ -34,7 +34,7 @@ proc set_driving_cell {args} {
     sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
   }
 }
-read_signoff_constraints $::env(SDC_FILE) func $::env(VIEWS_PERIOD)
+read_signoff_constraints $::env(SDC_FILES) func $::env(VIEWS_PERIOD)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
