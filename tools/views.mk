@@ -19,14 +19,24 @@ VIEWS_ECO_NAME := $(TOP)_eco
 VIEWS_ECO_PERIOD := 8.3333
 VIEWS_ECO_SPEF ?= $(BUILD)/signoff/$(TOP)_eco/parasitics
 
-VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) DESIGN_NAME=$(TOP) \
-	SDC_FILE=$(abspath $(VIEWS_SDC_SOURCE))
+VIEWS_ECO130_DB := $(BUILD)/eco130
+VIEWS_ECO130_NAME := $(TOP)_eco130
+VIEWS_ECO130_PERIOD := 7.6923
+VIEWS_ECO130_SPEF ?= $(BUILD)/signoff/$(TOP)_eco130/parasitics
+VIEWS_ECO130_FUNC_SDC := constraints/$(TOP)_eco130.sdc
 
-.PHONY: views views-base views-eco
+VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) DESIGN_NAME=$(TOP)
 
-views: views-base views-eco
+# A level's own constraints follow the project SDC in the functional mode
+# only, as in its sign-off configuration.
+# $(call views_sdc_files,MODE,FUNCTIONAL SDC)
+views_sdc_files = $(abspath $(VIEWS_SDC_SOURCE) $(if $(filter func,$1),$2))
 
-# $(call views_rules,KEY,DATABASE,NAME,PERIOD,SPEF)
+.PHONY: views views-base views-eco views-eco130
+
+views: views-base views-eco views-eco130
+
+# $(call views_rules,KEY,DATABASE,NAME,PERIOD,SPEF,FUNCTIONAL SDC)
 define views_rules
 views_$1_out := $(VIEWS_DIR)/$3
 views_$1_files := $$(addprefix $$(views_$1_out)/$3,.gds .lef _pins.csv .v .pg.v \
@@ -62,11 +72,11 @@ $$(views_$1_out)/$3.lef $$(views_$1_out)/$3_pins.csv $$(views_$1_out)/$3.v $$(vi
 		--layers $$(VIEWS_OBSTRUCTED) --output $$(@D)/$3.lef
 
 $$(views_$1_out)/$3_%.lib: $2/final.odb $5/%.spef flow/views/timing_model.tcl flow/views/libraries.tcl \
-		$(VIEWS_SDC_SOURCE) $(PNR_SDC_HELPER)
+		$(VIEWS_SDC_SOURCE) $6 $(PNR_SDC_HELPER)
 	@mkdir -p $$(@D)/logs
 	@echo "views: timing model of $3 at $$*"
-	@$$(VIEWS_ENV) VIEWS_DATABASE=$(abspath $2/final.odb) VIEWS_NAME=$3 VIEWS_CORNER=$$* VIEWS_PERIOD=$4 \
-	VIEWS_SPEF=$(abspath $5)/$$*.spef VIEWS_MODEL=$$(abspath $$@) \
+	@$$(VIEWS_ENV) SDC_FILES="$$(call views_sdc_files,func,$6)" VIEWS_DATABASE=$(abspath $2/final.odb) VIEWS_NAME=$3 \
+	VIEWS_CORNER=$$* VIEWS_PERIOD=$4 VIEWS_SPEF=$(abspath $5)/$$*.spef VIEWS_MODEL=$$(abspath $$@) \
 	$$(PNR_TOOL) -threads $$(VIEWS_THREADS) -no_splash -exit flow/views/timing_model.tcl > $$(@D)/logs/model_$$*.log 2>&1 \
 		|| { rm -f $$@; tail -n 20 $$(@D)/logs/model_$$*.log; exit 1; }
 
@@ -77,14 +87,15 @@ $$(views_$1_out)/$3_%.spef: $5/%.spef
 # The constraints are written by OpenROAD, which picks the register that the
 # port budgets count from as the sign-off does.
 $$(views_$1_out)/$3_%.sdc: $2/final.def $$(VIEWS_CORNERS:%=$5/%.spef) flow/views/constraints.tcl \
-		flow/views/libraries.tcl $(VIEWS_SDC_SOURCE) $(PNR_SDC_HELPER)
+		flow/views/libraries.tcl $(VIEWS_SDC_SOURCE) $6 $(PNR_SDC_HELPER)
 	@mkdir -p $$(@D)/logs
 	@echo "views: $$* constraints of $3"
-	@$$(VIEWS_ENV) VIEWS_DEF=$(abspath $2/final.def) VIEWS_MODE=$$* VIEWS_PERIOD=$4 VIEWS_SPEF_DIR=$(abspath $5) \
-	VIEWS_SDC=$$(abspath $$@) \
+	@$$(VIEWS_ENV) SDC_FILES="$$(call views_sdc_files,$$*,$6)" VIEWS_DEF=$(abspath $2/final.def) VIEWS_MODE=$$* \
+	VIEWS_PERIOD=$4 VIEWS_SPEF_DIR=$(abspath $5) VIEWS_SDC=$$(abspath $$@) \
 	$$(VIEWS_OPENROAD) -threads $$(VIEWS_THREADS) -no_splash -exit flow/views/constraints.tcl > $$(@D)/logs/sdc_$$*.log 2>&1 \
 		|| { rm -f $$@; tail -n 20 $$(@D)/logs/sdc_$$*.log; exit 1; }
 endef
 
 $(eval $(call views_rules,base,$(VIEWS_BASE_DB),$(VIEWS_BASE_NAME),$(VIEWS_BASE_PERIOD),$(VIEWS_BASE_SPEF)))
 $(eval $(call views_rules,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_NAME),$(VIEWS_ECO_PERIOD),$(VIEWS_ECO_SPEF)))
+$(eval $(call views_rules,eco130,$(VIEWS_ECO130_DB),$(VIEWS_ECO130_NAME),$(VIEWS_ECO130_PERIOD),$(VIEWS_ECO130_SPEF),$(VIEWS_ECO130_FUNC_SDC)))
