@@ -4,9 +4,11 @@ BUILD   := build
 PDK     := /opt/pdk/ihp-sg13g2/libs.ref
 CONFIG  := signoff/$(TOP).toml
 ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO130_CONFIG := signoff/$(TOP)_eco130.toml
 JOBS    ?= 8
 
-.PHONY: all help bench mutants function early signoff signoff-scripts signoff-eco signoff-scripts-eco ci clean
+.PHONY: all help bench mutants function early signoff signoff-scripts signoff-eco signoff-scripts-eco \
+	signoff-eco130 signoff-scripts-eco130 ci clean
 
 all: place
 
@@ -17,7 +19,8 @@ help:
 	@echo "cts         clock tree, with setup and hold repair"
 	@echo "route       global and detailed routing"
 	@echo "final       final database, DEF, netlist, SPEF and GDS"
-	@echo "clock-report skew, insertion delay and SRAM clock lead on the final layout"
+	@echo "clock-report skew, insertion delay and SRAM clock lead on the final layout; on an ECO database"
+	@echo "            (CLOCK_DEF=...) every clock sink against the base (clock-report-fails: refusals)"
 	@echo "ci-flow     the CI flow through global placement"
 	@echo "eq          equivalence of the CI flow's netlist with the RTL"
 	@echo "bench       sign-off of lock, design and bench"
@@ -27,11 +30,14 @@ help:
 	@echo "scan-shift  shift simulation through every scan chain"
 	@echo "xcheck      four-state run: no control output unknown after reset"
 	@echo "ci          everything CI runs"
-	@echo "signoff     the full sign-off runs of the base and the ECO database, with the own checks"
+	@echo "signoff     the full sign-off runs of the base, the 120 MHz and the 130 MHz database, with the own checks"
 	@echo "eco         the timing ECO rounds to 120 MHz on the final base, each proved equal to it"
 	@echo "signoff-eco the ECO's sign-off run and own checks alone"
-	@echo "views       hand-off views of the base and the ECO database (views-base, views-eco)"
-	@echo "check-views views of the base held to its database (check-views-eco, check-views-fails)"
+	@echo "eco130      the timing ECO rounds to 130 MHz on the 120 MHz database, each proved equal to the base"
+	@echo "signoff-eco130 the 130 MHz grade's sign-off run and own checks alone"
+	@echo "views       hand-off views of every database (views-base, views-eco, views-eco130)"
+	@echo "check-views views of the base held to its database (check-views-eco, check-views-eco130, check-views-fails)"
+	@echo "eco-endpoints endpoints of a sign-off run by class, SRAM read capture paths before and after a round"
 
 include $(sort $(wildcard tools/*.mk))
 include $(wildcard model/model.mk)
@@ -60,6 +66,7 @@ signoff: final
 	$(MAKE) signoff-scripts
 	$(MAKE) views-base check-views
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-eco130
 
 # The ECO's sign-off and its own checks: the same checks on the ECO database,
 # and the change count against the base
@@ -73,6 +80,21 @@ signoff-scripts-eco: eco
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/eco/final.def CLOCK_DIR=$(BUILD)/eco/clock
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/eco/final.v SCAN_STITCH_LOG=$(BUILD)/pnr/logs/5_global.log SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) eco-changes
+
+# The 130 MHz grade: the same checks on its database, the clock sinks held to
+# the base, and the change count over the 120 and 130 MHz rounds
+signoff-eco130: eco130
+	signoff run $(ECO130_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-scripts-eco130
+	$(MAKE) views-eco130 check-views-eco130
+
+signoff-scripts-eco130: eco130
+	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/eco130/final.def
+	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/eco130/final.def CLOCK_DIR=$(BUILD)/eco130/clock
+	$(MAKE) clock-report-fails
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/eco130/final.v SCAN_STITCH_LOG=$(BUILD)/pnr/logs/5_global.log SCAN_DIR=$(BUILD)/scan_eco130
+	$(MAKE) eco-changes ECO_DEF=$(BUILD)/eco130/final.def ECO_CHANGES_DIR=$(BUILD)/eco130_changes \
+		ECO_ROUND_DEFS="$(ECO_ROUNDS:%=$(BUILD)/eco/round%/final.def) $(ECO130_ROUNDS:%=$(BUILD)/eco130/round%/final.def)"
 
 signoff-scripts: final
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/pnr/final.def
