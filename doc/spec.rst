@@ -393,6 +393,14 @@ South band
    the issuer (near the mc pins) and the completion input (near the cp pins).
    The volume table sits on the band's north edge at the west end, pins south.
 
+   The band has no placement regions, and the placer did not keep this order.
+   In the routed base the median register of each unit lies, from west to
+   east, at x = 283 um for the reorder unit (under the hc pins),
+   589 um for the command front end, 1,206 um for the mapper, 1,425 um for the
+   stream detector, 1,452 um for the issuer and 2,138 um for the staging
+   unit's band logic (above the cp pins). Timing closed with that order at all
+   three clocks, so it is kept.
+
 Staging block
    The staging block takes the north-west, x = 20 to 1,769 um. It holds
    two columns of two facing bank pairs. In each pair the upper bank is R0
