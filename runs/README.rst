@@ -1,12 +1,12 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derates and 3% setup uncertainty. Placed runs use
-ideal clocks, since the tree is not built yet. WNS is given at the 8.6957 ns
-sign-off period and, in brackets, at the 8.33 ns repair target (8.3333 ns, the
-ECO's period, for the ECO rows). From route-02 on, the flow scales
-capacitance and reads Liberty as the sign-off does.
+One row per run that decided something. Timing is at the slow corner (1.08 V,
+125 C) with 5% derates and 3% setup uncertainty. Placed runs use ideal clocks,
+since the tree is not built yet. WNS is given at the 8.6957 ns sign-off period
+and, in brackets, at the 8.33 ns repair target (8.3333 ns, the ECO's period,
+for the ECO rows, and 7.6923 ns for the 130 MHz rows). From route-02 on, the
+flow scales capacitance and reads Liberty as the sign-off does.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,21 @@ capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean, both
      - SIGNOFF PASS both, record 17 of 17
      - `release-1.0 <release-1.0.rst>`_
+   * - eco130-01
+     - ECO round 1 at 7.6923 ns on the released 120 MHz database
+     - (-0.281 before by the sign-off's parasitics, +0.142 after by the round's extraction)
+     - -0.672 before, 0 after
+     - +0.051 before, +0.055 after
+     - not applicable
+     - 0 router violations
+     - 23 cells resized, 24 over both rounds (0.04%), proved equal
+     - `eco130-01 <eco130-01.rst>`_
+   * - signoff-eco130-01
+     - full sign-off of viterbo_spe_eco130, clean checkout of 55bcb0e
+     - (+0.148 at 7.6923 ns)
+     - 0
+     - +0.051
+     - not applicable
+     - 0 DRC, LVS clean
+     - 0.987 mm2 cells, 71.4 mW; frozen 0 changes
+     - `signoff-eco130-01 <signoff-eco130-01.rst>`_

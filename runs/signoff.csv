@@ -29,3 +29,18 @@ viterbo_spe_eco,setup_slack_ns,0.340513
 viterbo_spe_eco,synth_cells,44649
 viterbo_spe_eco,timed_endpoints,39359
 viterbo_spe_eco,wire_length_um,4.77318e+06
+viterbo_spe_eco130,bench_cycles,24326
+viterbo_spe_eco130,bench_host_beats_per_cycle,0.9995
+viterbo_spe_eco130,cell_area_um2,987431
+viterbo_spe_eco130,core_area_um2,4.56776e+06
+viterbo_spe_eco130,die_area_um2,4.66359e+06
+viterbo_spe_eco130,excepted_endpoints,4788
+viterbo_spe_eco130,exceptions,6
+viterbo_spe_eco130,hold_slack_ns,0.051195
+viterbo_spe_eco130,max_delays_ns,23.8462
+viterbo_spe_eco130,period_ns,7.6923
+viterbo_spe_eco130,power_mw,71.4422
+viterbo_spe_eco130,setup_slack_ns,0.14779
+viterbo_spe_eco130,synth_cells,44649
+viterbo_spe_eco130,timed_endpoints,39359
+viterbo_spe_eco130,wire_length_um,4.77289e+06
