@@ -7,7 +7,7 @@ block, ``viterbo_spe``, in IHP SG13G2. The ports, formats and rules are given
 in the Viterbo-SPE interface document, and the plan in the Viterbo-SPE
 specification. These notes cover what the chip needs around the block.
 
-Two databases are delivered, with one outline, one pin order and one clock
+Three databases are delivered, with one outline, one pin order and one clock
 tree:
 
 .. list-table::
@@ -22,8 +22,13 @@ tree:
    * - ``viterbo_spe_eco``, the base after the timing ECO
      - 120 MHz (8.3333 ns)
      - signoff-eco-01
+   * - ``viterbo_spe_eco130``, the 120 MHz database after a further ECO
+     - 130 MHz (7.6923 ns)
+     - signoff-eco130-01
 
-Both come from the RTL of commit 9bccee8 and the build of commit 68dd6fe.
+All three come from the RTL of commit 9bccee8. The base and the 120 MHz
+database are those of the build of commit 68dd6fe, which later builds repeat
+byte for byte; the 130 MHz database is that of the build of commit 55bcb0e.
 Figures below name the run that gave them; the runs are recorded in ``runs/``.
 
 
@@ -31,8 +36,11 @@ Clocks
 ------
 
 * ``clk_core`` is the only clock. Scan shift runs on it at 25 MHz.
-* Every port is registered inside the block at its pins. The port budgets are
-  shares of the period and follow it:
+* Every port is registered inside the block at its pins. At 115 and 120 MHz
+  the port budgets are shares of the period and follow it. At 130 MHz the
+  outside delays stay at their 120 MHz values in ns, because the fabric does
+  not speed up with the block's clock; as shares of 7.6923 ns they are 54.6%,
+  42.9%, 59.8% and 48.75%.
 
 .. list-table::
    :header-rows: 1
@@ -41,21 +49,26 @@ Clocks
      - Share of the period outside the block
      - Outside at 115 MHz (ns)
      - Outside at 120 MHz (ns)
+     - Outside at 130 MHz (ns)
    * - hc_* (host command, input; hc_ready output)
      - 50.4%
      - 4.38
+     - 4.20
      - 4.20
    * - hd_* (host data, output; hd_ready input)
      - 39.6%
      - 3.44
      - 3.30
+     - 3.30
    * - mc_* (member command, output; mc_ready input)
      - 55.2%
      - 4.80
      - 4.60
+     - 4.60
    * - cp_* (completion, input)
      - 45.0%
      - 3.91
+     - 3.75
      - 3.75
 
 The chip must keep its own paths to and from these ports within the outside
@@ -71,32 +84,48 @@ and hold at the fast corner (ns):
    * - Ports
      - Base, setup at 8.6957 ns
      - Base, hold
-     - ECO, setup at 8.3333 ns
-     - ECO, hold
+     - 120 MHz, setup at 8.3333 ns
+     - 120 MHz, hold
+     - 130 MHz, setup at 7.6923 ns
+     - 130 MHz, hold
    * - hc inputs / hc_ready
      - +1.523 / +3.163
      - +0.089 / +0.253
      - +1.354 / +2.994
+     - +0.089 / +0.253
+     - +0.733 / +2.372
      - +0.089 / +0.253
    * - hd_ready / hd outputs
      - +1.859 / +3.656
      - +0.211 / +0.238
      - +1.651 / +3.448
      - +0.211 / +0.238
+     - +1.029 / +2.826
+     - +0.211 / +0.238
    * - mc_ready / mc outputs
      - +1.754 / +2.473
      - +0.162 / +0.235
      - +1.603 / +2.322
+     - +0.162 / +0.235
+     - +0.981 / +1.700
      - +0.162 / +0.235
    * - cp inputs
      - +2.349
      - +0.056
      - +2.160
      - +0.056
+     - +1.539
+     - +0.056
 
-(base: run signoff-03; ECO: run signoff-eco-01)
+(base: run signoff-03; 120 MHz: run signoff-eco-01; 130 MHz: run
+signoff-eco130-01)
 
-The clock tree is the same in both databases (the ECO keeps it, run eco-01).
+The clock tree is the same in all three databases: the ECO rounds keep its
+cells, places and nets, and the project's clock report holds every clock
+sink of each ECO database (8,133 flops, 63 clock-gate pins and 14 SRAM clock
+pins) within 5 ps of the base at the slow and fast corners. The 120 MHz
+database reads within 0.12 ps and the 130 MHz one within 2.4 ps (runs
+signoff-eco-01 and signoff-eco130-01).
 From the ``clk_core`` pin, functional mode, project clock report and sign-off
 of run signoff-03:
 
@@ -129,7 +158,10 @@ of run signoff-03:
      - 0.21 to 0.29
 
 The SRAM clock pins lead the flops on purpose, so that each read has the lead
-in hand. The timing models carry the whole tree: their clock arcs take the
+in hand. The least lead of each SRAM, from the latest of its clock pins to
+the earliest of its neighbouring flops, is 0.419 to 0.567 ns at the slow
+corner and 0.171 to 0.236 ns at the fast corner in all three databases. The
+timing models carry the whole tree: their clock arcs take the
 insertion above, and the port budgets of the SDC views count from the mean
 arrival, so the chip balances its tree to the ``clk_core`` pin, not to the
 flops.
@@ -174,7 +206,7 @@ and is signed off at 40 ns. The eight chains are stitched by location in the
 layout; ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it. Chain
 lengths (floorplan check and scan shift simulation of run signoff-03): 1,016,
 1,018, 1,016, 1,017, 1,016, 1,017, 1,016 and 1,017 flops, 8,133 in all, so
-one load takes 1,018 shift cycles. The ECO adds no flop and keeps every
+one load takes 1,018 shift cycles. The ECO rounds add no flop and keep every
 chain. The order of the flops in each chain is in the stitch log of the base
 (``build/pnr/logs/5_global.log``) and in the delivered netlist.
 
@@ -182,8 +214,8 @@ chain. The order of the flops in each chain is in the stitch log of the base
 Pins and supplies
 -----------------
 
-The die is 2,723.52 x 1,712.34 um and the core 2,703.36 x 1,689.66 um in both
-databases (frozen with the RTL; floorplan check of run signoff-03). Signal
+The die is 2,723.52 x 1,712.34 um and the core 2,703.36 x 1,689.66 um in all
+three databases (frozen with the RTL; floorplan check of run signoff-03). Signal
 pins sit on the die edge: 0.20 x 0.72 um on the south edge and 0.72 x 0.20 um
 on the west edge. The pin table of each database (``NAME_pins.csv``) gives
 every pin with its edge, layer, position and order.
@@ -221,13 +253,15 @@ Supplies:
 * TopMetal2 and TopVia2 are the chip's. Its grid joins the straps from
   TopMetal2 with TopVia2 arrays; it must reach every strap of both rails.
 * The block's static IR drop on the workload is 0.072% on VDD and 0.068% on
-  VSS for the base (run signoff-03) and 0.075% on VDD and 0.071% on VSS for the ECO (run
-  signoff-eco-01). The sign-off feeds every strap from its full length as an
+  VSS for the base (run signoff-03), 0.075% on VDD and 0.071% on VSS at 120 MHz
+  (run signoff-eco-01), and 0.082% on VDD and 0.077% on VSS at 130 MHz (run
+  signoff-eco130-01). The sign-off feeds every strap from its full length as an
   ideal supply, so the drop of the chip's TopMetal2 grid and of its own feed
   is not in these figures. That leaves the chip about 2.9% of the 3% per
   rail, for its grid, bumps and package.
 * Power on the workload at the typical corner: 63.2 mW at 115 MHz (run
-  signoff-03) and 65.9 mW at 120 MHz (run signoff-eco-01).
+  signoff-03), 65.9 mW at 120 MHz (run signoff-eco-01) and 71.4 mW at
+  130 MHz (run signoff-eco130-01).
 
 
 Fabric obligations
@@ -285,10 +319,11 @@ slot and drops the late bursts by their old epoch.
 Hand-off views
 --------------
 
-``make views-base`` and ``make views-eco`` build the views of each database
-into ``build/views/NAME`` after that database's sign-off run, and ``make
-check-views`` and ``make check-views-eco`` hold them to the database. ``make
-signoff`` runs all four. Every view names the cell ``viterbo_spe``.
+``make views-base``, ``make views-eco`` and ``make views-eco130`` build the
+views of each database into ``build/views/NAME`` after that database's
+sign-off run, and ``make check-views``, ``make check-views-eco`` and ``make
+check-views-eco130`` hold them to the database. ``make signoff`` runs all
+six. The SDC views of the 130 MHz database carry its port budgets in ns. Every view names the cell ``viterbo_spe``.
 
 .. list-table::
    :header-rows: 1
@@ -351,12 +386,13 @@ ports, in ps; the check allows +25 (half the hold uncertainty) and -50.
      - -3.0 to +11.8
 
 (base: check-views in run signoff-03; ECO: check-views-eco after run
-signoff-eco-01). The netlist, SPEF and SDC views read alone time the ports
+signoff-eco-01). The 130 MHz views gave the same ranges in every corner
+(check-views-eco130 after run signoff-eco130-01). The netlist, SPEF and SDC views read alone time the ports
 within 1.3 ps of the sign-off in every corner of both modes.
 
 
-What the ECO changed
---------------------
+What the ECO rounds changed
+---------------------------
 
 The 120 MHz database is the base after one ECO round (run eco-01). At
 8.3333 ns the base already met setup by 0.341 ns at the sign-off's
@@ -371,6 +407,18 @@ and clock tree are unchanged (the sign-off's frozen check and the project's
 change count), and the round's netlist is proved equal to the base's register
 by register.
 
+The 130 MHz database is the 120 MHz database after one more round (run
+eco130-01). At 7.6923 ns four staging endpoints failed setup, the worst
+``complete_room`` at -0.281 ns, through weak drivers on long wires (a
+``nor2_1`` into 84 fF, a ``buf_1`` into 134 fF). The read capture of bank 4
+bit 29 had +0.078 ns. The round repaired setup to 0.10 ns with registers and
+clock gates held: it resized 23 cells and added none, the DOUT driver of bank
+4 bit 29 among them (``buf_2`` to ``buf_4``). The sign-off then read +0.148 ns
+setup and +0.051 ns hold. Over both rounds 24 of the 59,069 standard cells
+changed (0.04% of the 4% allowed), 7 of them moved by at most one row. The
+frozen items are as at 120 MHz, and the round's netlist is proved equal to
+the base's.
+
 
 Rebuilding
 ----------
@@ -378,9 +426,11 @@ Rebuilding
 From a clean checkout, ``make signoff`` synthesizes, lays out and signs off the
 base, runs the project's own checks, builds and checks the base's views, runs
 the ECO rounds, signs off ``viterbo_spe_eco``, runs the same checks and the
-change count on it, and builds and checks its views. The build repeats byte
+change count on it, and builds and checks its views, then does the same for
+``viterbo_spe_eco130`` after its round. The build repeats byte
 for byte at the pinned thread count (run route-02). ``make final``, ``make
-eco``, ``make views-base`` and ``make views-eco`` build single parts.
+eco``, ``make eco130`` and the ``views-*`` targets build single parts, and
+``make signoff-eco130`` signs off the 130 MHz grade alone.
 
 
 Not checked
