@@ -173,3 +173,12 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean
      - 0.987 mm2 cells, 71.4 mW; frozen 0 changes
      - `signoff-eco130-01 <signoff-eco130-01.rst>`_
+   * - release-1.1
+     - release runs (--release) of all three levels on 682b1d9
+     - +0.692; (+0.341 at 8.3333 ns; +0.148 at 7.6923 ns)
+     - 0
+     - +0.041 base, +0.051 both ECO levels
+     - not applicable
+     - 0 DRC, LVS clean, all three
+     - SIGNOFF PASS all three, record 17 of 17 each
+     - `release-1.1 <release-1.1.rst>`_

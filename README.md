@@ -6,54 +6,62 @@ finds sequential streams in 64 volumes of RAID 5 or RAID 6, reads whole
 stripes ahead of each confirmed stream from the member disks into a 32 KiB
 staging buffer, and delivers the data to the controller's cache in host order.
 It is one flat level with one clock (`clk_core`), full scan and 12 SRAMs. The
-base is signed off at 115 MHz and the timing ECO database at 120 MHz.
+base is signed off at 115 MHz, and two timing ECO databases on the same
+layout at 120 MHz and 130 MHz.
 
-![Routed layout of the ECO database](doc/layout.png)
+![Layout of the 130 MHz database: eight staging banks in two columns at the top left, the volume table below them, the free list, stripe table and reorder SRAM on the right, and the logic band along the south edge coloured by unit](doc/layout.png)
 
-*The routed ECO database of run signoff-eco-01, drawn by `make layout-image
-LAYOUT_DEF=build/eco/final.def` (`scripts/layout_image.tcl`); supply nets
-hidden. Staging banks in two columns at the top left, the control field's
-SRAMs on the right, logic below.*
+*The routed 130 MHz database of run signoff-eco130-01, drawn by `make
+layout-image LAYOUT_DEF=build/eco130/final.def` (`scripts/layout_image.tcl`).
+SRAMs are pale green and labelled; standard cells are coloured by unit
+(legend on the right); routing, supplies and fill are hidden.*
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Both
-release runs (`signoff run ... --release`) gave **SIGNOFF PASS**: `viterbo_spe` with 30 checks passed and
-`viterbo_spe_eco` with 31, the record check holding every main figure within
-2% of `runs/signoff.csv` (run release-1.0). They ran on the files of commit
-`d4733e6`, built from a clean checkout of `68dd6fe`; the later commits change
-only documents and run records. Nothing is pending.
+Release 1.1 is commit `682b1d9`. It adds the 130 MHz speed grade,
+`viterbo_spe_eco130`. The release runs (`signoff run ... --release`) of all
+three levels on that commit gave **SIGNOFF PASS**, with the record check
+holding every main figure within 2% of `runs/signoff.csv` (run release-1.1).
+The base and the 120 MHz database are rebuilt byte for byte as released in
+1.0, and their records are unchanged.
+
+Release 1.0 is commit `82e1a8e` (the base and the 120 MHz database, run
+release-1.0).
 
 ## Targets and results
 
-Both levels come from the RTL of commit `9bccee8` and were built and signed
-off from a clean checkout of commit `68dd6fe` with an empty build folder (runs
-signoff-03 and signoff-eco-01). Timing is at the slow corner (1.08 V, 125 C)
-with 5% OCV and 3% setup uncertainty, hold at the fast corner (1.32 V,
--40 C), in the functional and the shift mode.
+All three levels come from the RTL of commit `9bccee8`. The base and the
+120 MHz database were built and signed off from a clean checkout of commit
+`68dd6fe` with an empty build folder (runs signoff-03 and signoff-eco-01), the
+130 MHz database from a clean checkout of commit `55bcb0e` (run
+signoff-eco130-01), whose build repeats the other two byte for byte. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, hold
+at the fast corner (1.32 V, -40 C), in the functional and the shift mode.
 
-| Target | Limit | Base, 115 MHz | ECO, 120 MHz |
-|---|---|---|---|
-| Clock | 8.6957 ns / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) |
-| ECO change count | 4% of standard cells | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) |
-| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) |
-| SRAMs | 12 | 12 | 12, placement unchanged |
-| Outline (goal: die at most 4,664,000 um2) | frozen at RTL freeze | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) |
-| Utilization | 53% at the start | 55.8% routed | 55.8% |
-| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS |
-| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean |
-| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) |
-| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz |
-| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) |
+| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz |
+|---|---|---|---|---|
+| Clock | 8.6957 / 8.3333 / 7.6923 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) |
+| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) |
+| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) |
+| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) |
+| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) |
+| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged |
+| Outline (goal: die at most 4,664,000 um2) | frozen at RTL freeze | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) |
+| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% |
+| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS |
+| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean |
+| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) |
+| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz |
+| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) |
 
 ## Status
 
 Closed:
 
 - Specification, interface, review tables (DR, SR and CR findings) and
-  integration notes for both databases (`doc/`).
+  integration notes for all three databases (`doc/`).
 - Reference model and Murphi models (`model/`, `make model`).
 - RTL, frozen at commit `9bccee8` after the CR-1 fix (`rtl/`),
   `STREAM_ENTRIES` = 12. CR-2 corrected the interface and the bench.
@@ -61,25 +69,44 @@ Closed:
   placement, clock tree, routing and GDS (`constraints/`, `flow/`, `tools/`).
   The flow times as the sign-off does, within 30 ps at the base's worst path
   (route-02, signoff-03), and repeats byte for byte.
-- Sign-off of the 115 MHz base (signoff-03) and of the 120 MHz ECO database
-  (signoff-eco-01), and the project's own checks on both.
-- The timing ECO (`eco/`, run eco-01) and its change count.
-- Hand-off views of both databases and their check (`make views`,
-  `make check-views`, `make check-views-eco`).
+- Sign-off of the 115 MHz base (signoff-03), of the 120 MHz ECO database
+  (signoff-eco-01) and of the 130 MHz grade (signoff-eco130-01), and the
+  project's own checks on all three.
+- The timing ECO (`eco/`, runs eco-01 and eco130-01) and its change count.
+  At 130 MHz the round repaired four failing staging paths and the weakest
+  SRAM read capture (on its data net) by 23 resizes, registers and clock
+  gates held.
+- The clock report holds every clock sink of an ECO database to the base and
+  gives the least clock lead per SRAM; `make clock-report-fails` shows it
+  failing on a database with one clock wire moved (signoff-eco130-01).
+- Hand-off views of all three databases and their check (`make views`,
+  `make check-views`, `make check-views-eco`, `make check-views-eco130`).
 
 Open and weaknesses:
 
 - The cell count is 44% over the planned 31,000 at the smallest allowed
   stream table (run synth-01 says where the cells are).
-- The ECO had no setup path to mend: at 8.3333 ns the base meets setup by
-  0.341 ns once the flow aims at the sign-off's figure (route-02), so the
-  round only restored hold margin at one SRAM input. The setup repair of the
-  round has not been exercised on a failing path.
+- The 130 MHz grade has +0.148 ns of setup. The staging lookup paths still
+  hold a `nand4_1` into about 80 fF (run eco130-01), the next lever for a
+  faster grade.
+- The placer did not keep the planned west-to-east order of the band's units
+  (the specification's floorplan section gives both); the band has no
+  placement regions.
 - The IR drop is taken with every TopMetal1 strap fed, so the chip's grid is
   left out; the chip has the rest of the 3%.
-- Mutant survivors: one (a 4-cycle longer mapper latency on an inactive
-  volume) is caught by no test, and three are equivalent by reasoning (run
-  mutants-02).
+- Mutant survivors: one (survivor 4, a 4-cycle longer mapper latency on an
+  inactive volume) is caught by no test, and three are equivalent by
+  reasoning (run mutants-02). The testbench was locked for the 130 MHz job,
+  so survivor 4 stays listed.
+- For release 1.1, `make signoff` was not run as one call. Its 130 MHz part
+  ran from a clean checkout (signoff-eco130-01), the release runs of all
+  three levels ran on that build, and the 120 MHz clock report against the
+  base was run on it. The base's and the 120 MHz database's other own checks
+  and views were not run again: their databases are byte-identical to
+  release 1.0's, whose runs passed them.
+- The 2.3 ps move of the clock arrival at bank 4 `capture_data[29]` in the
+  130 MHz database was not traced to its cause; no clock cell or clock net
+  changed (eco130-01).
 - The timing models hold the functional mode only, and their clock-to-output
   delays are nominal; the chip derates the instance.
 - The abstract has not been routed to at chip level, and the supply netlist
@@ -87,7 +114,7 @@ Open and weaknesses:
 - The base's flow reads scan paths as held in its check before detailed
   routing (route-02, Open).
 
-`signoff/pending` does not exist because nothing fails.
+`signoff/pending` does not exist because nothing fails at any level.
 
 ## Building and testing
 
@@ -95,14 +122,17 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's test, the sign-off command on lock, design, bench, coverage
 and mutants, the flow through global placement, the floorplan check and its
 failure on a bad input, equivalence of the placed netlist with the RTL, the
-early constraint check, the scan shift simulation, the four-state check and
-the ECO change count on its written bad inputs. A clean clone passed 18 of 18
-steps in 9 min 43 s at commit 0a7419d, with two sign-off runs beside it.
+early constraint check, the scan shift simulation, the four-state check, and
+the ECO change count and the endpoint classes of the ECO records on their
+written bad inputs. A clean clone passed 19 of 19
+steps in 6 min 55 s at commit 55bcb0e, with a sign-off run beside it.
 
-`make signoff` rebuilds and signs off both levels from a clean checkout, with
-the project's own checks and the hand-off views (about two hours, most of it
-in the DRC deck). Other targets: `make help` lists them (`synth`, `final`,
-`eco`, `views`, `check-views`, `layout-image`, `model` and more).
+`make signoff` rebuilds and signs off all three levels from a clean checkout,
+with the project's own checks and the hand-off views (about three hours, most
+of it in the DRC deck). `make signoff-eco130` builds and signs off the
+130 MHz grade alone (with the base and the 120 MHz database it starts from).
+Other targets: `make help` lists them (`synth`, `final`, `eco`, `eco130`,
+`views`, `check-views`, `clock-report`, `layout-image`, `model` and more).
 
 The project needs the `signoff` command, the four flow tools described in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence),
@@ -117,9 +147,9 @@ Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and Murphi models |
 | `doc/` | specification, interface, review table, integration notes |
-| `constraints/` | SDC for both modes |
+| `constraints/` | SDC for both modes, and the 130 MHz port budgets |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; hand-off view scripts in `flow/views/` |
-| `eco/` | the timing ECO round and its settings |
+| `eco/` | the timing ECO round and its settings per level |
 | `tools/` | tool-specific make includes, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `scripts/` | CI driver, the project's own checks (floorplan, clock, scan shift, ECO change count, views), layout picture |
