@@ -306,3 +306,60 @@ notes list it (Software obligations).
      - Accepted. An epoch write returns every slot.
      - faults (silent member, then an epoch write, then all 512 slots in
        flight again)
+
+Review of the 130 MHz speed grade
+---------------------------------
+
+After release 1.0 the ECO and speed-grade sections of the plan, the 130 MHz
+limits, the constraints, the ECO round and the base's final timing were read
+again at 7.6923 ns, and the budgets recomputed. The uncertainty, the change
+limit of 2,362 cells and the -0.28 ns of the worst path held. Four findings
+were taken into the plan and the limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SG-1
+     - medium
+     - Bank 4 ``capture_data[29]`` has about +0.08 ns at 7.6923 ns, through
+       a ``buf_2`` into a long net around the bank's west end. Moving the capture
+       flop to the pin side puts it about 1 mm from its clock leaf buffer,
+       which breaks the clock slew limit and can only be mended in the
+       frozen tree.
+     - Mend capture paths on the data net (the DOUT driver), never by moving
+       the capture flop.
+     - run eco130-01: the driver went from ``buf_2`` to ``buf_4`` and the
+       path from +0.078 to +0.358 ns; every capture path before and after
+   * - SG-2
+     - medium
+     - A round that repairs setup to 0.02 ns by its own extraction can sign
+       off near -0.07 ns, since that extraction read up to 94 ps off the
+       sign-off's at 120 MHz.
+     - Repair the 130 MHz rounds to 0.10 ns and accept a round only on the
+       sign-off's slack of its database.
+     - run eco130-01: round +0.142, sign-off +0.148; on the round's 100
+       worst endpoints the sign-off is never more than 17 ps below the round
+   * - SG-3
+     - medium
+     - The 120 MHz shares of the period at 7.6923 ns cut the outside delays
+       to 3.88, 3.05, 4.25 and 3.46 ns, so a fabric path that used its
+       120 MHz budget fails at chip level by up to 0.35 ns.
+     - Keep the 120 MHz outside delays in ns (54.6%, 42.9%, 59.8% and 48.75%
+       of 7.6923 ns) for the 130 MHz level.
+     - run signoff-eco130-01: worst port +0.733 ns under those budgets
+   * - SG-4
+     - low
+     - The change count and the frozen check compare the tree's cells,
+       places and sinks, not its wiring, so a rerouted clock leaf net goes
+       unseen.
+     - Compare every clock sink's arrival with the base at the slow and fast
+       corners within a few picoseconds, and give the least lead per SRAM.
+     - the clock report of each ECO database (within 5 ps; 2.4 ps at
+       130 MHz), and ``clock-report-fails`` on a database with one clock
+       wire moved

@@ -102,7 +102,7 @@ were routed again with 0 router violations. The round's netlist is proved
 equal to the base's final netlist register by register (the equivalence
 check in strict mode: EQUIVALENT).
 
-Capture path of bank 4 bit 29 (SG-1 of the plan's review): the round sized
+Capture path of bank 4 bit 29 (SG-1 in the design review): the round sized
 the DOUT driver, ``rebuffer15879``, from ``buf_2`` to ``buf_4``. The capture
 flop and its clock leaf are untouched (registers held), and the clock report
 reads the flop's clock arrival within 2.4 ps of the base.
