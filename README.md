@@ -60,7 +60,7 @@ at the fast corner (1.32 V, -40 C), in the functional and the shift mode.
 
 Closed:
 
-- Specification, interface, review tables (DR, SR and CR findings) and
+- Specification, interface, review tables (DR, SR, CR and SG findings) and
   integration notes for all three databases (`doc/`).
 - Reference model and Murphi models (`model/`, `make model`).
 - RTL, frozen at commit `9bccee8` after the CR-1 fix (`rtl/`),
