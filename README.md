@@ -125,7 +125,7 @@ failure on a bad input, equivalence of the placed netlist with the RTL, the
 early constraint check, the scan shift simulation, the four-state check, and
 the ECO change count and the endpoint classes of the ECO records on their
 written bad inputs. A clean clone passed 19 of 19
-steps in 6 min 55 s at commit 55bcb0e, with a sign-off run beside it.
+steps in 6 min 19 s at commit ac09d9a.
 
 `make signoff` rebuilds and signs off all three levels from a clean checkout,
 with the project's own checks and the hand-off views (about three hours, most
