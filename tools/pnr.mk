@@ -9,11 +9,14 @@ PNR_SDC_HELPER := /opt/signoff/sdc.tcl
 FLOW_HOME ?= /opt/orfs/flow
 PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl
+PNR_COMPACT_DIR := $(BUILD)/compact
+PNR_COMPACT_CI_DIR := $(PNR_COMPACT_DIR)/ci
+PNR_COMPACT_COMMON := flow/compact/settings.tcl $(PNR_COMMON)
 PNR_VIEWS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(PNR_PLATFORM)/setRC.tcl $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-.PHONY: floorplan place cts route final ci-flow pnr-inputs
+.PHONY: floorplan place cts route final ci-flow pnr-inputs compact-place compact-route compact-final compact-ci-flow
 
 floorplan: $(PNR_DIR)/4_grid.odb
 place: $(PNR_DIR)/6_place.odb
@@ -21,17 +24,26 @@ cts: $(PNR_DIR)/7_cts.odb
 route: $(PNR_DIR)/9_route.odb
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 ci-flow: $(PNR_CI_DIR)/placed.def
+compact-place: $(PNR_COMPACT_DIR)/6_place.odb
+compact-route: $(PNR_COMPACT_DIR)/9_route.odb
+compact-final: $(PNR_COMPACT_DIR)/final.def $(PNR_COMPACT_DIR)/final.gds
+compact-ci-flow: $(PNR_COMPACT_CI_DIR)/placed.def
 
 # A stage reruns when its stamp changes. The stamp holds the tool version,
 # the thread count, the previous stage's stamp and a checksum of every input
 # file, and is rewritten only when that content changes, so a touched file
 # alone starts nothing.
 # $(call pnr_stage,DIR,STAGE,SCRIPT,PREVIOUS,INPUTS)
+# The compact derivative's stages run the scripts in flow/compact.
+pnr_compact = $(filter $(PNR_COMPACT_DIR) $(PNR_COMPACT_CI_DIR),$1)
+pnr_flow = $(if $(pnr_compact),flow/compact,flow)
+pnr_common = $(if $(pnr_compact),$(PNR_COMPACT_COMMON),$(PNR_COMMON))
+
 define pnr_stage
-$1/$2.sha256: pnr-inputs $(if $4,$1/$4.sha256) $5 flow/$3.tcl $(PNR_COMMON)
+$1/$2.sha256: pnr-inputs $(if $4,$1/$4.sha256) $5 $(pnr_flow)/$3.tcl $(pnr_common)
 	@mkdir -p $$(@D)
 	@{ echo "$2 threads $(PNR_THREADS)"; $(PNR_TOOL) --version; \
-	   $(if $4,cat $1/$4.sha256;) sha256sum $5 flow/$3.tcl $(PNR_COMMON); } > $$@.new
+	   $(if $4,cat $1/$4.sha256;) sha256sum $5 $(pnr_flow)/$3.tcl $(pnr_common); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $1/$2.odb: $1/$2.sha256 $(if $4,| $1/$4.odb)
@@ -39,10 +51,10 @@ $1/$2.odb: $1/$2.sha256 $(if $4,| $1/$4.odb)
 	@echo "pnr: $2 in $1"
 	@rm -f $$@
 	@start=$$$$(date +%s); \
-	FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(abspath $1) REPORTS_DIR=$(abspath $1)/reports \
+	FLOW_DIR=$(CURDIR)/$(pnr_flow) RESULTS_DIR=$(abspath $1) REPORTS_DIR=$(abspath $1)/reports \
 	DESIGN_NAME=$(TOP) NETLIST=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
 	PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) \
-	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/$3.tcl > $1/logs/$2.log 2>&1 \
+	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(pnr_flow)/$3.tcl > $1/logs/$2.log 2>&1 \
 		|| { rm -f $$@; tail -n 30 $1/logs/$2.log; exit 1; }; \
 	echo "pnr: $2 done in $$$$(( $$$$(date +%s) - start )) s"
 endef
@@ -55,8 +67,8 @@ pnr_inputs_2_pins = flow/pin_order.tcl
 pnr_inputs_5_global = flow/scan_stitch.tcl
 
 pnr_field = $(word $2,$(subst :, ,$1))
-pnr_stage_of = $(call pnr_stage,$1,$(call pnr_field,$2,1),$(call pnr_field,$2,2),$(call pnr_field,$2,3),$(pnr_inputs_$(call pnr_field,$2,1)))
-pnr_stages = $(foreach stage,$2,$(eval $(call pnr_stage_of,$1,$(stage))))
+pnr_stage_of = $(call pnr_stage,$1,$(call pnr_field,$2,1),$(call pnr_field,$2,2),$(call pnr_field,$2,3),$($3$(call pnr_field,$2,1)))
+pnr_stages = $(foreach stage,$2,$(eval $(call pnr_stage_of,$1,$(stage),$(or $3,pnr_inputs_))))
 
 $(call pnr_stages,$(PNR_DIR),$(PNR_STAGES) 6_place:place:5_global)
 
@@ -82,15 +94,15 @@ PNR_GDS_CELLS := $(PNR_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(PNR_S
 PNR_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach master,$(PNR_SRAMS),$(call pnr_view,$(master),lef))
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
+$(PNR_DIR)/final.gds $(PNR_COMPACT_DIR)/final.gds: %/final.gds: %/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
 	@echo "gds: merging $@"
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(GDS_TOOL) -b -zz -r flow/merge_gds.py -rd design=$(abspath $<) -rd output=$(abspath $@) \
 		-rd tech=$(PNR_PLATFORM)/sg13g2.lyt -rd layer_map=$(PNR_PLATFORM)/sg13g2.map \
 		-rd lefs="$(PNR_GDS_LEFS)" -rd cells="$(PNR_GDS_CELLS)" -rd top=$(TOP) \
-		> $(PNR_DIR)/logs/final_gds.log 2>&1 \
-		|| { rm -f $@; tail -n 30 $(PNR_DIR)/logs/final_gds.log; exit 1; }; \
+		> $(@D)/logs/final_gds.log 2>&1 \
+		|| { rm -f $@; tail -n 30 $(@D)/logs/final_gds.log; exit 1; }; \
 	echo "gds: done in $$(( $$(date +%s) - start )) s"
 
 # CI FLOW
@@ -99,4 +111,22 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(
 # the placed design as placed.def and placed.v.
 $(call pnr_stages,$(PNR_CI_DIR),$(PNR_STAGES) placed:ci_checks:5_global)
 $(PNR_CI_DIR)/placed.def $(PNR_CI_DIR)/placed.v: $(PNR_CI_DIR)/placed.odb
+	@test -s $@
+
+# COMPACT DERIVATIVE
+# The same netlist laid out on its own outline, from flow/compact.
+pnr_compact_inputs_1_floorplan = $(pnr_inputs_1_floorplan)
+pnr_compact_inputs_2_pins = flow/compact/pin_order.tcl flow/pin_order.tcl
+pnr_compact_inputs_5_global = flow/compact/scan_stitch.tcl flow/scan_stitch.tcl flow/compact/regions.tcl
+pnr_compact_inputs_6_place = flow/compact/spares.tcl
+pnr_compact_inputs_7_cts = $(PNR_REPORTING)
+pnr_compact_inputs_8_groute = $(PNR_REPORTING)
+pnr_compact_inputs_final = $(pnr_inputs_final)
+$(call pnr_stages,$(PNR_COMPACT_DIR),$(PNR_STAGES) 6_place:place:5_global 7_cts:clock_tree:6_place \
+	8_groute:global_route:7_cts 9_route:detail_route:8_groute final:final:9_route,pnr_compact_inputs_)
+$(call pnr_stages,$(PNR_COMPACT_CI_DIR),$(PNR_STAGES) placed:ci_checks:5_global,pnr_compact_inputs_)
+
+$(PNR_COMPACT_DIR)/final.def $(PNR_COMPACT_DIR)/final.v: $(PNR_COMPACT_DIR)/final.odb
+	@test -s $@
+$(PNR_COMPACT_CI_DIR)/placed.def $(PNR_COMPACT_CI_DIR)/placed.v: $(PNR_COMPACT_CI_DIR)/placed.odb
 	@test -s $@
