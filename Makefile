@@ -44,6 +44,7 @@ include $(wildcard model/model.mk)
 include flow/checks.mk
 include scripts/checks.mk
 include scripts/check_views.mk
+include scripts/early.mk
 
 # SIGN-OFF GROUPS
 bench:
@@ -55,8 +56,6 @@ mutants:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-early: ci-flow
-	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
 
 # The sign-off command, then the project's own checks on the same layout
 SIGNOFF_FLAGS ?=
