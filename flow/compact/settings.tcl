@@ -46,8 +46,8 @@ set spare_mix {
 set spare_tie_high sg13g2_tiehi
 set spare_tie_low sg13g2_tielo
 set spare_prefix spare
-set spare_columns 8                       ;# grid over the core
-set spare_rows 6
+set spare_columns 12                      ;# grid over the core
+set spare_rows 8
 
 # ROUTING LAYERS
 set routing_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
