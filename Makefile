@@ -45,6 +45,7 @@ include flow/checks.mk
 include scripts/checks.mk
 include scripts/check_views.mk
 include scripts/early.mk
+include scripts/budget.mk
 
 # SIGN-OFF GROUPS
 bench:
