@@ -597,6 +597,205 @@ Buses
 
 
 
+Compact derivative
+------------------
+
+The derivative ``viterbo_spe_compact`` lays the frozen netlist out again on an
+outline of at most 85% of the base's die (3,964,000 um2) with a width to
+height ratio of 1.55 to 1.65, at 8.3333 ns with the port shares of the
+120 MHz level. Ports, pin positions, clock, modes, scan chains and SRAMs are
+those of the base. The flow is in ``flow/compact`` and builds in
+``build/compact``; the base's flow reads exactly what it read before.
+
+Outline
+   The outline is set in sites and rows, not from a utilization: a core of
+   5,187 sites by 411 rows (2,489.76 x 1,553.58 um, 3.868 mm2) and, with the
+   base's margins, a die of 2,509.92 x 1,576.26 um (3,956,286 um2, 84.8% of the
+   base, aspect 1.592). Cells at scan size (0.859 mm2) and macros (1.561 mm2)
+   start at 62.6% of the core. At the base's rounding rule 62% would give
+   3,988,185 um2, over the goal.
+
+Macro arrangement
+   The staging block is the base's: two columns of two facing bank pairs,
+   x = 20 to 1,769 um, 1,045 um high, flush with the top of the core. On this
+   core it leaves a field of 721 um east of it. The base stacked the reorder
+   macro (685.5 um) with the stripe table and the free list above it, so every
+   net of those two would pass the reorder in a 35 um gap: about 100 vertical
+   tracks after reserves for some 170 nets. Here no macro's nets pass another
+   macro. The reorder macro stands at the east end of the band, mirrored with
+   its pins north, 57 um above the core's edge so that the cp routes pass
+   under it. The field above it holds the slot-state logic, which the
+   reorder's head reads every cycle from the reorder's capture registers. The
+   free list (pins south) and the stripe table (pins south, at the top) stand
+   flush with the east edge above the field, and the stripe table's nets run
+   down a 278 um corridor beside the free list, of which 100 um next to the
+   staging block are kept free of cells.
+
+.. list-table:: Compact macro orientation
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Pins face
+   * - Banks
+     - R0 above MX in each pair
+     - the pair channel
+   * - Volume table
+     - R0
+     - south, the band
+   * - Reorder
+     - MX
+     - north, the field
+   * - Free list
+     - R0
+     - south, the field
+   * - Stripe table
+     - R0
+     - south, the corridor and the field
+
+Routing supply
+   Tracks are 0.48 um apart on Metal2 and Metal4 (vertical) and 0.42 um on
+   Metal3 and Metal5 (horizontal). The router keeps back 50%, 40%, 10% and
+   10% of them on Metal2 to Metal5, so that a vertical micron gives 3.0
+   usable tracks and a horizontal micron 3.6. Net counts are the SRAMs'
+   connected signal pins (a bank 140, the reorder 107, the stripe table 107,
+   the free list 61, the volume table 137) and the buses between units.
+
+.. list-table:: Channel supply against nets
+   :header-rows: 1
+
+   * - Channel
+     - Direction, width
+     - Usable tracks (Metal2 + Metal4 or Metal3 + Metal5)
+     - Nets
+   * - Spine
+     - vertical, 180 um
+     - 187 + 337 = 524
+     - about 360: 4 x 64 release bits after the first release gate in each pair
+       channel, the 64-bit write bus with slot and bank selects, read addresses
+   * - Pair channel, along its length
+     - horizontal, 120 um
+     - 171 + 257 = 428
+     - about 370: 280 bank pins, the write bus and addresses, 64 release bits
+   * - Field mouth, band to field above the reorder
+     - horizontal, 190 um
+     - 271 + 407 = 678
+     - about 440: issuer, reorder head and output buses between band and field
+   * - cp passage under the reorder
+     - horizontal, 57 um
+     - 81 + 121 = 202
+     - 81 cp nets
+   * - Corridor beside the free list
+     - vertical, 278 um
+     - 290 + 522 = 812
+     - 107 stripe-table nets and the free list's field nets
+   * - Stripe channel, between free list and stripe table
+     - horizontal, 120 um
+     - 171 + 257 = 428
+     - 107 stripe-table nets running west
+
+Cell area
+   The units' cell areas below are those of the netlist at scan size, each
+   unit with the logic in the fanin of its registers. Repair at placement adds
+   about 10% to that, and hold buffers and the clock tree another 5%. The band
+   (x = 0 to 1,789 um under the staging block, 0.821 mm2 of free rows) takes
+   about 0.48 mm2 at placement and 0.50 mm2 routed, about 61%. The field (x = 1,789 to
+   2,490 um, y = 296 to 1,072 um, 0.544 mm2) takes the slot logic and the
+   control logic, about 0.28 mm2 or 52%. The pair channels (61,700 um2 of rows
+   each) take about 22,000 um2 of their banks' own cells at placement and
+   about 30,000 um2 routed, under 55%.
+
+Regions
+   Regions are taken from the data flow, per unit or register stage. A region
+   holds the registers that its name patterns match and the logic in their
+   fanin up to the registers before them. The placer closes a region's box to
+   every cell outside it, and buffers added by timing-driven placement and by
+   repair join no region, so the regions guide the first global placement and
+   are released before the timing-driven one. Boxes are in core coordinates.
+
+.. list-table:: Compact placement regions
+   :header-rows: 1
+
+   * - Region
+     - Registers
+     - Box (um)
+     - Cell area
+     - Density
+   * - front
+     - command front end, reset synchronizer (hc pins)
+     - 0-560, 15-380
+     - 133,357 um2
+     - 65%
+   * - output
+     - reorder output FIFO, hd registers and pipeline, release register (hd pins)
+     - 560-1,150, 15-290
+     - 96,757 um2
+     - 60%
+   * - map
+     - mapper, next to the volume table's capture registers
+     - 560-815, 290-380 and 815-1,150, 290-486
+     - 57,696 um2
+     - 65%
+   * - slot
+     - staging slot state, lookups, push queue, room flags and the reorder's
+       drop, idle and push registers
+     - 1,789-2,490, 315-1,000
+     - 198,697 um2
+     - 41%
+   * - control
+     - issuer, reorder head, free list
+     - the field above the slot region, beside the free list and in the stripe
+       channel
+     - 80,779 um2
+     - 59%
+   * - pair (4)
+     - both banks' capture and holding registers, the logic into the banks and
+       the first release gate of each bit
+     - the pair channel between the halos
+     - 21,500 to 22,100 um2
+     - 35%
+   * - capture strips (4)
+     - capture registers of the volume table, reorder, stripe table and free
+       list
+     - rows along the pin edge outside the halo, as deep as the registers fill
+       half
+     - 570 to 4,060 um2
+     - 19 to 46%
+
+   The stream detector has no region. It fills the band between the output
+   region and the field, and its match-update loop stays inside it. The
+   reorder's slot-drop registers and the staging room flags are in the slot
+   region, so the base's worst paths (reorder ``drop_slot`` to staging
+   ``complete_room`` and ``drop_room``) stay inside it.
+
+Spare cells
+   Spare clusters stand on a grid of 12 by 8 points over the core (207.5 by
+   194.2 um), each point at least 25 um from every macro, and at two points in
+   the middle of each pair channel, which gives 43 clusters. A cluster holds
+   two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, one ``buf_2``,
+   ``mux2_1``, ``a21oi_2`` and ``xor2_1`` and two ``dfrbp_1`` flops (220 um2),
+   with a high and a low tie cell. The 516 spare cells take 9,440 um2, 0.95%
+   of the standard-cell area. They are added after scan stitching and repair, before
+   the clock tree. Gates are held with every input on the cluster's low tie.
+   Flops are left free, because a held flop stops the tree builder: their
+   clock is ``clk_core``, D is tied low and RESET_B high, and they are in no
+   chain. Instances are named ``spare_NN_CELL_K`` with ties
+   ``spare_NN_tie_low`` and ``spare_NN_tie_high``.
+
+Power, clock and scan
+   The base's scripts derive the grid, the tree and the chains from the
+   placed design, so they serve the new outline unchanged: TopMetal1 straps
+   as supply pins at a 60 um pitch, Metal5 over the SRAMs, Metal1 rails and
+   Metal5 straps every 46 rows over the logic; the clock pin on the west edge,
+   each SRAM's clock taken about 0.5 ns ahead of the flops at its pins; eight
+   chains stitched by location after the first global placement.
+
+Setup margin
+   The flow repairs setup at 8.2 ns, so that 0.13 ns stands over the
+   derivative's period in the flow's own timing. The flow's extraction read up
+   to 94 ps off the sign-off's on the 120 MHz ECO, and the level is accepted
+   on the sign-off's slack alone.
+
 RTL freeze
 ----------
 
