@@ -23,8 +23,8 @@ $(EQ_DIR)/inputs.sha256: eq-inputs
 	@mkdir -p $(@D)
 	@test -s $(EQ_NETLIST) || { echo "eq: no netlist at $(EQ_NETLIST)"; exit 1; }
 	@{ echo "$(TOP) $(RTL) $(EQ_NETLIST) $(EQ_CONSTANTS)"; gatesyn --version; eqcheck --version; \
-	   sha256sum $(RTL) $(EQ_NETLIST) $(EQ_JOB) $(SYNTH_LIBS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   sha256sum $(RTL) $(EQ_NETLIST) $(EQ_JOB) $(SYNTH_LIBS); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # Scan is compared in functional mode, so the scan outputs leave both the reference and a copy of the
 # netlist. The checker refuses inputs in its working folder and paths through links, so it runs in the

@@ -43,8 +43,8 @@ define pnr_stage
 $1/$2.sha256: pnr-inputs $(if $4,$1/$4.sha256) $5 $(pnr_flow)/$3.tcl $(pnr_common)
 	@mkdir -p $$(@D)
 	@{ echo "$2 threads $(PNR_THREADS)"; $(PNR_TOOL) --version; \
-	   $(if $4,cat $1/$4.sha256;) sha256sum $5 $(pnr_flow)/$3.tcl $(pnr_common); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   $(if $4,cat $1/$4.sha256;) sha256sum $5 $(pnr_flow)/$3.tcl $(pnr_common); } > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $1/$2.odb: $1/$2.sha256 $(if $4,| $1/$4.odb)
 	@mkdir -p $1/logs

@@ -40,8 +40,8 @@ $1/round$2/inputs.sha256: $3.odb $1/round$2/start/parasitics/slow_1p08V_125C.spe
 	@mkdir -p $$(@D)
 	@{ echo "eco round $2 threads $(PNR_THREADS)"; $(PNR_TOOL) --version; \
 	   sha256sum $3.def $1/round$2/start/parasitics/*.spef eco/round.tcl $4 \
-	   $(if $(filter $(ECO_DIR),$1),,constraints/$(TOP)_eco130.sdc) $(PNR_COMMON); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	   $(if $(filter $(ECO_DIR),$1),,constraints/$(TOP)_eco130.sdc) $(PNR_COMMON); } > $$@.new.$$$$$$$$; \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $1/round$2/final.odb $1/round$2/final.def $1/round$2/final.v &: $1/round$2/inputs.sha256
 	@echo "eco: round $2 in $1 from $3.odb"

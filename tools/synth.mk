@@ -16,8 +16,8 @@ synth: $(SYNTH_DIR)/$(TOP).v
 $(SYNTH_DIR)/inputs.sha256: synth-inputs
 	@mkdir -p $(@D)
 	@{ echo "$(TOP) $(RTL)"; gatesyn --version; \
-	   sha256sum $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(SYNTH_LEFS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   sha256sum $(RTL) $(SYNTH_SDC) $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl $(SYNTH_LIBS) $(SYNTH_LEFS); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.txt &: $(SYNTH_DIR)/inputs.sha256
 	rm -f $(SYNTH_DIR)/$(TOP).v $(SYNTH_DIR)/cells.txt
