@@ -8,11 +8,14 @@ FLOORPLAN_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 
 .PHONY: check-floorplan check-floorplan-fails layout-image
 
+# The log goes beside the DEF, so that the levels' checks can run side by side.
+FLOORPLAN_LOG = $(dir $(FLOORPLAN_DEF))check_floorplan.log
+
 check-floorplan: $(FLOORPLAN_DEF)
 	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
-	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/pnr/check_floorplan.log 2>&1 \
-		|| { grep -v '^\[INFO' $(BUILD)/pnr/check_floorplan.log; exit 1; }
-	grep -E '^(PASS|FAIL)|^outline|floorplan check' $(BUILD)/pnr/check_floorplan.log
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1 \
+		|| { grep -v '^\[INFO' $(FLOORPLAN_LOG); exit 1; }
+	grep -E '^(PASS|FAIL)|^outline|floorplan check' $(FLOORPLAN_LOG)
 
 # A pin order with the host command bus on the west edge must be refused.
 check-floorplan-fails: $(FLOORPLAN_DEF)
@@ -25,6 +28,66 @@ check-floorplan-fails: $(FLOORPLAN_DEF)
 		     grep -v '^\[INFO' $(BUILD)/pnr/check_floorplan_bad.log; exit 1; }
 	@grep -A2 '^FAIL pins' $(BUILD)/pnr/check_floorplan_bad.log
 	@echo "check-floorplan-fails: refused as expected"
+
+# COMPACT FLOORPLAN CHECK
+# The compact derivative is held to its own settings, with the log beside
+# the DEF. FLOORPLAN_DEF given to make names the layout, and a placed.def or
+# 5_global.def is taken as one before spare insertion, whose spare item is
+# reported as not judged.
+FLOORPLAN_COMPACT_DEF := $(if $(filter command line environment,$(origin FLOORPLAN_DEF)),$(FLOORPLAN_DEF),$(BUILD)/compact/final.def)
+FLOORPLAN_COMPACT_SETTINGS := flow/compact/settings.tcl
+FLOORPLAN_COMPACT_PIN_ORDER := flow/compact/pin_order.tcl
+FLOORPLAN_COMPACT_LOG ?= $(dir $(FLOORPLAN_COMPACT_DEF))check_floorplan.log
+FLOORPLAN_COMPACT_BAD_DIR ?= $(dir $(FLOORPLAN_COMPACT_DEF))check_floorplan_bad
+FLOORPLAN_STAGE ?= $(if $(filter placed.def 5_global.def,$(notdir $(FLOORPLAN_COMPACT_DEF))),placed,final)
+
+# $(call floorplan_compact,LOG,EDIT)
+floorplan_compact = PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) FLOORPLAN_DEF=$(FLOORPLAN_COMPACT_DEF) \
+	FLOORPLAN_SETTINGS=$(FLOORPLAN_COMPACT_SETTINGS) FLOORPLAN_PIN_ORDER=$(FLOORPLAN_COMPACT_PIN_ORDER) \
+	FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_EDIT=$2 \
+	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $1 2>&1
+floorplan_lines = grep -v -e '^\[INFO' -e '^  skip ' $1
+
+.PHONY: check-floorplan-compact check-floorplan-compact-fails
+
+check-floorplan-compact: $(FLOORPLAN_COMPACT_DEF)
+	@mkdir -p $(dir $(FLOORPLAN_COMPACT_LOG))
+	$(call floorplan_compact,$(FLOORPLAN_COMPACT_LOG),) \
+		|| { $(call floorplan_lines,$(FLOORPLAN_COMPACT_LOG)); exit 1; }
+	@$(call floorplan_lines,$(FLOORPLAN_COMPACT_LOG))
+	@skips=$$(grep -c '^  skip ' $(FLOORPLAN_COMPACT_LOG) || true); \
+	if [ "$$skips" -gt 0 ]; then echo "the $$skips skip lines are in $(FLOORPLAN_COMPACT_LOG)"; fi
+
+# Each case file damages the loaded layout in memory. It must fail the check
+# on its own item with the expected miss, and every other item must pass.
+# $(call floorplan_refusal,CASE,ITEM,MISS)
+define floorplan_refusal
+	@status=0; $(call floorplan_compact,$(FLOORPLAN_COMPACT_BAD_DIR)/$1.log,tests/cases/$1.tcl) || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-floorplan-compact-fails: tests/cases/$1.tcl ended with status $$status, not 1"; \
+	  $(call floorplan_lines,$(FLOORPLAN_COMPACT_BAD_DIR)/$1.log) | tail -n 20; exit 1; \
+	fi
+	@grep -q '^FAIL $2:' $(FLOORPLAN_COMPACT_BAD_DIR)/$1.log \
+		&& grep '^  ' $(FLOORPLAN_COMPACT_BAD_DIR)/$1.log | grep -qF '$3' \
+		&& [ $$(grep -c '^FAIL' $(FLOORPLAN_COMPACT_BAD_DIR)/$1.log) -eq 1 ] \
+		&& grep -q '^floorplan check: [0-9]* passed, 1 failed' $(FLOORPLAN_COMPACT_BAD_DIR)/$1.log \
+		|| { echo "check-floorplan-compact-fails: tests/cases/$1.tcl failed for another reason"; \
+		     $(call floorplan_lines,$(FLOORPLAN_COMPACT_BAD_DIR)/$1.log); exit 1; }
+	@echo "$1: `grep '^FAIL' $(FLOORPLAN_COMPACT_BAD_DIR)/$1.log`"; grep '^  ' $(FLOORPLAN_COMPACT_BAD_DIR)/$1.log | grep -F '$3' | head -n 2
+endef
+
+check-floorplan-compact-fails: $(FLOORPLAN_COMPACT_DEF)
+	@mkdir -p $(FLOORPLAN_COMPACT_BAD_DIR)
+	$(call floorplan_refusal,compact_die_wide,outline,die aspect 1.719 lies outside 1.55 to 1.65)
+	$(call floorplan_refusal,compact_cells_added,utilization,placed utilization)
+	$(call floorplan_refusal,compact_reorder_turned,macros,u_reorder.u_reorder_sram.u_macro is turned to R180)
+	$(call floorplan_refusal,compact_bank_turned,macros,bank u_staging.gen_bank\[2\].u_sram.u_macro is turned to R180)
+	$(call floorplan_refusal,compact_capture_moved,captures,um from the pin edge of u_reorder.u_reorder_sram.u_macro)
+	$(call floorplan_refusal,compact_slot_moved,regions,region slot keeps)
+	$(call floorplan_refusal,compact_spare_input_open,spares,spare_03_nand2_2_0/A is not on a tie net of spare_03)
+	$(call floorplan_refusal,compact_spare_clock_tied,spares,spare_05_dfrbp_1_0/CLK is on the tie spare_05_tie_low)
+	$(call floorplan_refusal,compact_spares_removed,spares,no spare cell named spare_NN_)
+	@echo "check-floorplan-compact-fails: every case refused for its own reason"
 
 # The routed layout with its cells coloured by unit; LAYOUT_DEF=$(BUILD)/eco/final.def
 # draws the ECO database. Highlights and labels need the GUI, run offscreen.

@@ -2,6 +2,10 @@ set root [file normalize [file dirname [info script]]/..]
 set def_file $::env(FLOORPLAN_DEF)
 set settings_file [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : "$root/flow/settings.tcl"}]
 set pin_order_file [expr {[info exists ::env(FLOORPLAN_PIN_ORDER)] ? $::env(FLOORPLAN_PIN_ORDER) : "$root/flow/pin_order.tcl"}]
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) ne "" ? $::env(FLOORPLAN_STAGE) : "final"}]
+if {$stage ni {placed final}} {
+  error "FLOORPLAN_STAGE is $stage, not placed or final"
+}
 
 source $settings_file
 source $pin_order_file
@@ -18,6 +22,37 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set supply_layer TopMetal1
 set chip_layers {TopMetal2 TopVia2}
 set chain_count 8
+set macro_orientations {RM_IHPSG13_1P_512x64* {R0 MX} * R0}
+set east_macros {}
+
+# COMPACT TARGETS
+# An outline given in sites and rows is held to the die goals of the compact
+# level. Its settings give no utilization, so the starting figure is read
+# from the floorplan stage report beside the DEF.
+if {[info exists core_sites]} {
+  set target_utilization 62.5
+  set utilization_low 64.0
+  set utilization_high 67.0
+  set die_area_limit 3964000.0          ;# um2
+  set die_aspect_low 1.55
+  set die_aspect_high 1.65
+  set macro_orientations {RM_IHPSG13_1P_512x64* {R0 MX} RM_IHPSG13_2P_512x32* MX * R0}
+  set east_macros {RM_IHPSG13_2P_512x32* RM_IHPSG13_1P_256x48* RM_IHPSG13_2P_512x16*}
+  set start_report [expr {[info exists ::env(FLOORPLAN_START_REPORT)] ? $::env(FLOORPLAN_START_REPORT)
+                          : "[file dirname $def_file]/reports/1_floorplan.rpt"}]
+}
+
+# REGISTER PLACEMENT TARGETS
+# A register counts as placed in its region when its centre lies within
+# 100 um (26 rows) of one of the region's boxes, and each region must keep
+# 75% of its registers so. The regions guide the first global placement only,
+# and the timing-driven pass after their release moves registers on: in the
+# compact layout the mapper's registers spread up to 270 um east of their box.
+# The base layout, placed without regions, keeps at most 55% of any region's
+# registers within 100 um of the same boxes.
+set region_margin 100.0
+set region_share 75.0
+set capture_reach 120.0                 ;# the open rows before a pin edge, as wide as a pair channel
 
 set pdk $::env(PDK)
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
@@ -32,12 +67,19 @@ foreach master $sram_masters {
 }
 read_def $def_file
 
+# A case file may damage the design in memory before it is checked.
+if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
+  puts "edit: $::env(FLOORPLAN_EDIT)"
+  source $::env(FLOORPLAN_EDIT)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set passed 0
 set failed 0
+set not_judged 0
 
 proc verdict {name misses detail} {
   global passed failed
@@ -77,15 +119,38 @@ foreach inst [concat $cells $macros] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-if {abs(100.0 * $core_utilization - $target_utilization) > 0.5} {
-  lappend misses "the flow starts at [expr {100.0 * $core_utilization}]%, not $target_utilization%"
+set start_detail {}
+if {$core_utilization ne {}} {
+  if {abs(100.0 * $core_utilization - $target_utilization) > 0.5} {
+    lappend misses "the flow starts at [expr {100.0 * $core_utilization}]%, not $target_utilization%"
+  }
+} else {
+  set start_cells {}
+  set start_macros {}
+  if {[file readable $start_report]} {
+    set report [open $start_report]
+    foreach line [split [read $report] \n] {
+      regexp {^cell area at scan size\s+([\d.]+) um2} $line -> start_cells
+      regexp {^macro area\s+([\d.]+) um2} $line -> start_macros
+    }
+    close $report
+  }
+  if {$start_cells eq {} || $start_macros eq {}} {
+    lappend misses "cannot read the cell and macro area at the start from $start_report"
+  } else {
+    set start [expr {100.0 * ($start_cells + $start_macros) / $core_area}]
+    if {abs($start - $target_utilization) > 0.5} {
+      lappend misses [format "the flow starts at %.1f%%, not %.1f%%" $start $target_utilization]
+    }
+    set start_detail [format ", %.1f%% at the start" $start]
+  }
 }
 if {$utilization < $utilization_low || $utilization > $utilization_high} {
   lappend misses [format "placed utilization %.1f%% lies outside %.0f%% to %.0f%%" \
                     $utilization $utilization_low $utilization_high]
 }
-verdict utilization $misses [format "%.1f%% of a %.0f x %.0f um core" \
-                                $utilization [microns [$core dx]] [microns [$core dy]]]
+verdict utilization $misses [format "%.1f%% of a %.0f x %.0f um core%s" \
+                                $utilization [microns [$core dx]] [microns [$core dy]] $start_detail]
 
 # OUTLINE
 set die_width [microns [$die dx]]
@@ -95,6 +160,29 @@ set core_height [microns [$core dy]]
 puts [format "outline die %.2f x %.2f um (%.4f mm2), core %.2f x %.2f um (%.4f mm2), core aspect %.3f" \
         $die_width $die_height [expr {$die_width * $die_height * 1e-6}] \
         $core_width $core_height [expr {$core_area * 1e-6}] [expr {$core_width / $core_height}]]
+
+if {[info exists core_sites]} {
+  set misses {}
+  set sites [expr {[$core dx] / double(round($site_width * $dbu))}]
+  set rows [expr {[$core dy] / double(round($row_height * $dbu))}]
+  if {$sites != $core_sites || $rows != $core_rows} {
+    lappend misses [format "the core is %g sites x %g rows, not %d x %d" $sites $rows $core_sites $core_rows]
+  }
+  if {[$core xMin] - [$die xMin] != round($core_margin_x * $dbu) || [$die xMax] - [$core xMax] != round($core_margin_x * $dbu)
+      || [$core yMin] - [$die yMin] != round($core_margin_y * $dbu) || [$die yMax] - [$core yMax] != round($core_margin_y * $dbu)} {
+    lappend misses "the die is not the core with $core_margin_x um east and west and $core_margin_y um north and south"
+  }
+  set die_area [expr {$die_width * $die_height}]
+  set die_aspect [expr {$die_width / $die_height}]
+  if {$die_area > $die_area_limit} {
+    lappend misses [format "die area %.0f um2 is above %.0f um2" $die_area $die_area_limit]
+  }
+  if {$die_aspect < $die_aspect_low || $die_aspect > $die_aspect_high} {
+    lappend misses [format "die aspect %.3f lies outside %.2f to %.2f" $die_aspect $die_aspect_low $die_aspect_high]
+  }
+  verdict outline $misses [format "die %.0f um2 (at most %.0f), aspect %.3f (%.2f to %.2f), core %d sites x %d rows" \
+                             $die_area $die_area_limit $die_aspect $die_aspect_low $die_aspect_high $core_sites $core_rows]
+}
 
 # HALOS
 set misses {}
@@ -248,20 +336,43 @@ if {$clock ne {} && [microns [lindex $clock 5]] > 0.1 * [microns [$die dy]]} {
 verdict pins $misses "[llength $south_names] south and [llength $west_names] west pins in order"
 
 # MACRO ORIENTATION
-# Banks come in facing pairs, the lower one mirrored (pins north); every other
-# SRAM keeps its pins south. Each pin edge faces a channel or the logic band.
+# Banks come in facing pairs, the lower one mirrored (pins north). Every other
+# SRAM keeps its pins south unless the targets mirror it. Each pin edge faces
+# a channel or the logic band.
+proc pins_north {macro} {
+  return [expr {[$macro getOrient] in {MX R180}}]
+}
+
 set misses {}
 set banks {}
 foreach macro $macros {
   set master [[$macro getMaster] getName]
   set orient [$macro getOrient]
+  foreach {pattern allowed} $macro_orientations {
+    if {[string match $pattern $master]} {
+      break
+    }
+  }
   if {[string match RM_IHPSG13_1P_512x64* $master]} {
     lappend banks $macro
-    if {$orient ni {R0 MX}} {
+    if {$orient ni $allowed} {
       lappend misses "bank [$macro getName] is turned to $orient"
     }
-  } elseif {$orient ne "R0"} {
-    lappend misses "[$macro getName] is turned to $orient, not R0 with its pins south"
+  } elseif {$orient ni $allowed} {
+    lappend misses "[$macro getName] is turned to $orient, not $allowed with its pins [expr {$allowed eq "MX" ? "north" : "south"}]"
+  }
+}
+set flush 0
+foreach macro $macros {
+  foreach pattern $east_macros {
+    if {[string match $pattern [[$macro getMaster] getName]]} {
+      set gap [expr {[$core xMax] - [[$macro getBBox] xMax]}]
+      if {$gap < 0 || $gap >= round($site_width * $dbu)} {
+        lappend misses [format "%s stands %.2f um from the east core edge" [$macro getName] [microns $gap]]
+      } else {
+        incr flush
+      }
+    }
   }
 }
 set pairs 0
@@ -294,7 +405,7 @@ if {$pairs != 4} {
 }
 foreach macro $macros {
   set box [$macro getBBox]
-  if {[$macro getOrient] eq "MX"} {
+  if {[pins_north $macro]} {
     set edge [$box yMax]
     set reach [expr {$edge + round($least_channel * $dbu)}]
   } else {
@@ -311,7 +422,170 @@ foreach macro $macros {
     }
   }
 }
-verdict macros $misses "[llength $macros] SRAMs, $pairs facing bank pairs"
+verdict macros $misses "[llength $macros] SRAMs, $pairs facing bank pairs[expr {$flush > 0 ? ", $flush flush with the east core edge" : ""}]"
+
+# REGISTER PLACEMENT
+# The regions are released before the timing-driven placement, so the DEF
+# holds none, and the registers are judged against the settings' boxes. The
+# registers are claimed in the order the flow builds its regions: each bank
+# wrapper's registers and every SRAM's capture registers first, then each
+# region of the settings in turn.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc capture_registers {macro} {
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && ![[$inst getMaster] isBlock] && [is_register $inst]} {
+        dict set found [$inst getId] $inst
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+if {[info exists regions]} {
+  set registers {}
+  foreach inst $cells {
+    if {[is_register $inst]} {
+      lappend registers $inst
+    }
+  }
+  set claimed {}
+  foreach bank $banks {
+    set at [string first .u_sram. [$bank getName]]
+    if {$at < 0} {
+      continue
+    }
+    set prefix [string range [$bank getName] 0 $at]
+    foreach inst $registers {
+      if {[string first $prefix [$inst getName]] == 0} {
+        dict set claimed [$inst getId] 1
+      }
+    }
+  }
+
+  # SRAM capture registers
+  # Each stands on the pin side of its SRAM within the capture reach of the
+  # pin edge, and a bank's inside its pair channel.
+  set misses {}
+  set capture_count 0
+  set reach [expr {$capture_reach * $dbu}]
+  puts [format "%-44s %-6s %9s %12s" SRAM orient captures "farthest um"]
+  foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+    set box [$macro getBBox]
+    set north [pins_north $macro]
+    set edge [expr {$north ? [$box yMax] : [$box yMin]}]
+    set far_edge {}
+    if {[lsearch -exact $banks $macro] >= 0} {
+      foreach other $banks {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] != [$box xMin] || [pins_north $other] == $north} {
+          continue
+        }
+        if {$north && [$other_box yMin] > $edge && ($far_edge eq {} || [$other_box yMin] < $far_edge)} {
+          set far_edge [$other_box yMin]
+        } elseif {!$north && [$other_box yMax] < $edge && ($far_edge eq {} || [$other_box yMax] > $far_edge)} {
+          set far_edge [$other_box yMax]
+        }
+      }
+    }
+    set farthest 0.0
+    set captures [capture_registers $macro]
+    foreach inst $captures {
+      dict set claimed [$inst getId] 1
+      lassign [centre $inst] x y
+      set depth [expr {$north ? $y - $edge : $edge - $y}]
+      set side [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+      set distance [expr {hypot($depth, $side)}]
+      set farthest [expr {max($farthest, $distance / $dbu)}]
+      if {$depth < 0 && $side == 0} {
+        lappend misses "[$inst getName] stands behind the pin edge of [$macro getName]"
+      } elseif {$distance > $reach} {
+        lappend misses [format "%s stands %.0f um from the pin edge of %s" [$inst getName] [microns $distance] [$macro getName]]
+      } elseif {$far_edge ne {} && ($north ? $y > $far_edge : $y < $far_edge)} {
+        lappend misses "[$inst getName] lies outside the pair channel of [$macro getName]"
+      }
+    }
+    incr capture_count [llength $captures]
+    puts [format "%-44s %-6s %9d %12.1f" [$macro getName] [$macro getOrient] [llength $captures] $farthest]
+  }
+  verdict captures $misses [format "%d capture registers of %d SRAMs within %g um of the pin edge, the banks' inside their pair channels" \
+                              $capture_count [llength $macros] $capture_reach]
+
+  # Regions of the settings
+  set misses {}
+  set margin [expr {$region_margin * $dbu}]
+  puts [format "%-10s %9s %8s %14s %12s" region registers inside [format "within %g um" $region_margin] "farthest um"]
+  foreach {name boxes patterns} $regions {
+    set absolute [lmap box $boxes {
+      lassign $box x1 y1 x2 y2
+      list [expr {[$core xMin] + $x1 * $dbu}] [expr {[$core yMin] + $y1 * $dbu}] \
+        [expr {[$core xMin] + $x2 * $dbu}] [expr {[$core yMin] + $y2 * $dbu}]
+    }]
+    set count 0
+    set inside 0
+    set near 0
+    set farthest 0.0
+    foreach inst $registers {
+      if {[dict exists $claimed [$inst getId]]} {
+        continue
+      }
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set matched 1
+          break
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      dict set claimed [$inst getId] 1
+      incr count
+      lassign [centre $inst] x y
+      set distance {}
+      foreach box $absolute {
+        lassign $box x1 y1 x2 y2
+        set gap [expr {hypot(max(0, max($x1 - $x, $x - $x2)), max(0, max($y1 - $y, $y - $y2)))}]
+        if {$distance eq {} || $gap < $distance} {
+          set distance $gap
+        }
+      }
+      if {$distance == 0} {
+        incr inside
+      }
+      if {$distance <= $margin} {
+        incr near
+      }
+      set farthest [expr {max($farthest, $distance / $dbu)}]
+    }
+    if {$count == 0} {
+      lappend misses "region $name takes no register"
+      puts [format "%-10s %9d" $name 0]
+      continue
+    }
+    set share [expr {100.0 * $near / $count}]
+    puts [format "%-10s %9d %7.1f%% %13.1f%% %12.1f" $name $count [expr {100.0 * $inside / $count}] $share $farthest]
+    if {$share < $region_share} {
+      lappend misses [format "region %s keeps %.1f%% of its %d registers within %g um of its boxes, less than %g%%" \
+                        $name $share $count $region_margin $region_share]
+    }
+  }
+  verdict regions $misses [format "%d regions keep at least %g%% of their registers within %g um of their boxes" \
+                             [expr {[llength $regions] / 3}] $region_share $region_margin]
+}
 
 # SCAN CHAINS
 # A chain is followed from scan_in through buffers to a scan data input, from
@@ -366,19 +640,38 @@ proc follow_to_scan_input {net port_name} {
   return $found
 }
 
+proc is_spare {inst} {
+  global spare_prefix
+  return [expr {[info exists spare_prefix] && [regexp "^${spare_prefix}_\\d+_" [$inst getName]]}]
+}
+
+# No Liberty is read here, so the masters do not know that they are
+# sequential, and a register is known by its clock or gate pin instead.
 set misses {}
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] ne "NULL"} {
     lappend scan_flops $inst
-  } elseif {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
-    lappend plain_flops $inst
+  } elseif {([$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE] ne "NULL"
+             || [$master findMTerm GATE_N] ne "NULL") && [$master findMTerm GCLK] eq "NULL"} {
+    if {[is_spare $inst]} {
+      lappend spare_flops $inst
+    } else {
+      lappend plain_flops $inst
+    }
   }
 }
 foreach inst [lrange $plain_flops 0 9] {
   lappend misses "register [$inst getName] has no scan input"
+}
+foreach inst $spare_flops {
+  puts "  skip [$inst getName]: spare flop, left out of the chains so that a metal-only change can use it"
+}
+if {[llength $spare_flops] > 0} {
+  puts "scan: [llength $spare_flops] spare flops skipped, each on a skip line with the reason"
 }
 
 set sync_stages {}
@@ -447,6 +740,229 @@ if {[dict size $chained] != [llength $scan_flops]} {
 }
 verdict scan $misses "$chain_count chains of [join $lengths {, }] flops"
 
+# SPARE CELLS
+# Every cluster holds the settings' mix and its two ties. Gate inputs sit on
+# the cluster's own tie nets. Flops take the clock from the clock tree, D low
+# and RESET_B high, and are in no chain. Flops are not held in the flow, so
+# timing repair may put a buffer between a tie and a flop, which still holds
+# the pin and is counted.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : {}}]
+}
+
+# Buffers between a pin and a tie net, or -1 when the pin is not on it.
+proc tie_depth {iterm tie_net} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq "NULL" || $tie_net eq {}} {
+      return -1
+    }
+    if {[$net getId] == [$tie_net getId]} {
+      return $depth
+    }
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return -1
+    }
+    set inst [$driver getInst]
+    set input [single_input $inst]
+    if {$input eq {} || ![string match *buf* [[$inst getMaster] getName]]} {
+      return -1
+    }
+    set net [$input getNet]
+  }
+  return -1
+}
+
+# Traced up through buffers, inverters and clock gates to the clock port.
+proc clock_source {net} {
+  global clock_name
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return "is open"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $clock_name} {
+        return {}
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      return "is on the undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match *tie* [[$inst getMaster] getName]]} {
+      return "is on the tie [$inst getName]"
+    }
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[set input [single_input $inst]] ne {}} {
+      set net [$input getNet]
+    } else {
+      return "is driven by [$inst getName], not by the clock tree"
+    }
+  }
+  return "is more than 64 cells below any clock port"
+}
+
+proc output_net {inst} {
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return {}
+}
+
+if {[info exists spare_mix]} {
+  set clusters {}
+  foreach inst $cells {
+    if {[regexp "^${spare_prefix}_(\\d+)_" [$inst getName] -> index]} {
+      dict lappend clusters $index $inst
+    }
+  }
+  if {[dict size $clusters] == 0 && $stage eq "placed"} {
+    puts "NOT JUDGED spares: before spare insertion (added in the place stage)"
+    incr not_judged
+  } else {
+    set misses {}
+    set expected [dict create $spare_tie_low 1 $spare_tie_high 1]
+    foreach {master count} $spare_mix {
+      dict incr expected $master $count
+    }
+    if {[dict size $clusters] == 0} {
+      lappend misses "no spare cell named ${spare_prefix}_NN_, and FLOORPLAN_STAGE does not mark a layout before spare insertion"
+    }
+    set spare_count 0
+    set spare_area 0.0
+    set buffered 0
+    set points {}
+    foreach index [lsort -dictionary [dict keys $clusters]] {
+      set cluster ${spare_prefix}_$index
+      set found {}
+      foreach inst [dict get $clusters $index] {
+        dict incr found [[$inst getMaster] getName]
+      }
+      foreach master [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+        set want [expr {[dict exists $expected $master] ? [dict get $expected $master] : 0}]
+        set have [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+        if {$have != $want} {
+          lappend misses "$cluster holds $have $master, not $want"
+        }
+      }
+      set low [output_net [$block findInst ${cluster}_tie_low]]
+      set high [output_net [$block findInst ${cluster}_tie_high]]
+      if {$low eq {} || $high eq {}} {
+        lappend misses "$cluster lacks a driven tie net ${cluster}_tie_low or ${cluster}_tie_high"
+      }
+      set x 0.0
+      set y 0.0
+      foreach inst [dict get $clusters $index] {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
+            || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+          lappend misses "$name is not placed in the core"
+        }
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+        if {[string match ${cluster}_tie_* $name]} {
+          continue
+        }
+        incr spare_count
+        set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+        if {[$inst findITerm CLK] eq "NULL"} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [tie_depth $iterm $low] != 0 && [tie_depth $iterm $high] != 0} {
+              lappend misses "$name/[[$iterm getMTerm] getName] is not on a tie net of $cluster"
+            }
+          }
+          continue
+        }
+        set problem [clock_source [[$inst findITerm CLK] getNet]]
+        if {$problem ne {}} {
+          lappend misses "$name/CLK $problem"
+        }
+        foreach iterm [$inst getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {![$iterm isInputSignal] || $pin eq "CLK"} {
+            continue
+          }
+          set depth [tie_depth $iterm [expr {$pin eq "RESET_B" ? $high : $low}]]
+          if {$depth < 0} {
+            lappend misses "$name/$pin is not tied [expr {$pin eq "RESET_B" ? "high" : "low"}] by $cluster"
+          } elseif {$depth > 0} {
+            incr buffered
+          }
+        }
+        if {[dict exists $chained [$inst getId]] || [$inst findITerm SCD] ne "NULL"} {
+          lappend misses "$name is a scan flop or in a chain"
+        }
+        set q [$inst findITerm Q]
+        if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+          foreach load [[$q getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "SCD"} {
+              lappend misses "$name feeds the scan input of [[$load getInst] getName]"
+            }
+          }
+        }
+      }
+      set size [llength [dict get $clusters $index]]
+      lappend points [list [expr {$x / $size}] [expr {$y / $size}]]
+    }
+
+    set spacings {}
+    foreach point $points {
+      set nearest {}
+      foreach other [lreplace $points [lsearch -exact $points $point] [lsearch -exact $points $point]] {
+        set distance [microns [expr {hypot([lindex $point 0] - [lindex $other 0], [lindex $point 1] - [lindex $other 1])}]]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest ne {}} {
+        lappend spacings $nearest
+      }
+    }
+    set spacings [lsort -real $spacings]
+    set spacing_detail "no second cluster"
+    if {[llength $spacings] > 0} {
+      set spacing_detail [format "nearest cluster %.0f/%.0f/%.0f um (min/median/max)" [lindex $spacings 0] \
+                            [lindex $spacings [expr {[llength $spacings] / 2}]] [lindex $spacings end]]
+    }
+    set standard_area 0.0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set standard_area [expr {$standard_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+    if {[dict size $clusters] > 0} {
+      puts "spares: $buffered flop pins are tied through a buffer"
+      puts "spares: the DEF carries no dont_touch, so the hold on the spare gates was not checked"
+    }
+    verdict spares $misses [format "%d clusters, %d cells of %.0f um2 (%.2f%% of the standard-cell area without fill), %s" \
+                              [dict size $clusters] $spare_count $spare_area [expr {100.0 * $spare_area / $standard_area}] $spacing_detail]
+  }
+}
+
 # ROUTING LAYERS
 set misses {}
 if {[lsearch -exact $signal_layers $min_routing_layer] < 0 || $max_routing_layer ne [lindex $signal_layers end]} {
@@ -505,7 +1021,7 @@ foreach net [$block getNets] {
 }
 verdict layers $misses "signals on $min_routing_layer to $max_routing_layer, supply pins on $supply_layer, [join $chip_layers { and }] free"
 
-puts "floorplan check: $passed passed, $failed failed"
+puts "floorplan check: $passed passed, $failed failed[expr {$not_judged > 0 ? ", $not_judged not judged" : ""}]"
 if {$failed > 0} {
   exit 1
 }

@@ -27,6 +27,22 @@ scan-shift-fails: $(SCAN_NETLIST)
 	@grep -E '^edit|^chain 3 cycle|^ +3 |^SCAN SHIFT' $(SCAN_DIR)/bad.log
 	@echo "scan-shift-fails: refused as expected"
 
+# SCAN SHIFT OF THE COMPACT DERIVATIVE
+# The routed compact netlist, whose spare flops are named and left out.
+# SCAN_NETLIST, SCAN_STITCH_LOG and SCAN_DIR given to make replace the
+# defaults below.
+scan_given = $(if $(filter command line environment,$(origin $1)),$($1),$2)
+SCAN_COMPACT_NETLIST := $(call scan_given,SCAN_NETLIST,$(BUILD)/compact/final.v)
+SCAN_COMPACT_STITCH_LOG := $(call scan_given,SCAN_STITCH_LOG,$(BUILD)/compact/logs/5_global.log)
+SCAN_COMPACT_DIR := $(call scan_given,SCAN_DIR,$(BUILD)/scan_compact)
+
+.PHONY: scan-shift-compact
+
+scan-shift-compact: $(SCAN_COMPACT_NETLIST)
+	@mkdir -p $(SCAN_COMPACT_DIR)
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_COMPACT_NETLIST) --stitch-log $(SCAN_COMPACT_STITCH_LOG) \
+		--liberty $(SCAN_LIBERTY) --sram-models $(SCAN_SRAM_MODELS) --jobs $(JOBS) --work $(SCAN_COMPACT_DIR)/netlist
+
 # ECO CHANGE COUNT
 # The ECO against the signed-off base: cells changed over all rounds, SRAM
 # placement, power grid and clock tree.

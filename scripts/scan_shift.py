@@ -136,6 +136,48 @@ def trace_chain(netlist, cells, drivers, chain):
     return order, inverted
 
 
+# SPARE FLOPS
+# A spare flop has no scan input and its D is held by a tie, so that a
+# metal-only change can use it. It is named and left out of the register
+# count. A flop with a spare's name whose D is not held is a fault.
+SPARE_REASON = 'spare flop, left out of the chains so that a metal-only change can use it'
+
+
+def held_by_tie(netlist, cells, drivers, net):
+    for _ in range(8):
+        while net in netlist.assigns:
+            net = netlist.assigns[net]
+        if net in ("1'b0", "1'b1"):
+            return True
+        if net not in drivers:
+            return False
+        name, pin = drivers[net]
+        instance = netlist.instances[name]
+        cell = cells[instance['cell']]
+        if cell['functions'].get(pin, '').strip() in ('0', '1'):
+            return True
+        if pass_through(cell, pin) is None:
+            return False
+        net = instance['pins'].get(single_input(cell))
+        if not net:
+            return False
+    return False
+
+
+def spare_flops(netlist, cells, drivers, prefix):
+    pattern = re.compile(re.escape(prefix) + r'_\d+_')
+    spares = []
+    faults = []
+    for name, instance in netlist.instances.items():
+        cell = cells.get(instance['cell'], {})
+        if cell.get('kind') != 'flop' or 'SCD' in cell['pins'] or not pattern.match(name):
+            continue
+        spares.append(name)
+        if not held_by_tie(netlist, cells, drivers, instance['pins'].get('D', '')):
+            faults.append(f'{name} is named as a spare flop, but its D is not held by a tie')
+    return sorted(spares), faults
+
+
 def stitch_lengths(path):
     with open(path) as handle:
         for line in handle:
@@ -198,6 +240,7 @@ def main():
     parser.add_argument('--work', required=True, help='build folder')
     parser.add_argument('--chains', type=int, default=8)
     parser.add_argument('--stitch-log', help='layout log whose stitch line the traced lengths must match')
+    parser.add_argument('--spare-prefix', default='spare', help='name prefix of the spare cell clusters')
     parser.add_argument('--case', help='netlist edits applied to a copy before simulation')
     parser.add_argument('--margin', type=int, default=16, help='cycles beyond the longest chain per phase')
     parser.add_argument('--seed', type=int, default=1, help='seed of the random start state')
@@ -252,13 +295,17 @@ def check(arguments):
         except ScanFault as fault:
             faults.append(str(fault))
 
+    spares, spare_faults = spare_flops(netlist, cells, drivers, arguments.spare_prefix)
+    faults += spare_faults
+    for name in spares:
+        print(f'skip {name}: {SPARE_REASON}')
     registers = {name for name, instance in netlist.instances.items()
-                 if cells.get(instance['cell'], {}).get('kind') in ('flop', 'latch')}
+                 if cells.get(instance['cell'], {}).get('kind') in ('flop', 'latch')} - set(spares)
     chained = [name for order, _ in chains.values() for name in order]
     outside = sorted(registers - set(chained))
     twice = len(chained) - len(set(chained))
     print(f'netlist: {len(netlist.instances)} instances, {len(registers)} registers, '
-          f'{len(chained)} on {len(chains)} chains')
+          f'{len(chained)} on {len(chains)} chains' + (f', {len(spares)} spare flops skipped' if spares else ''))
     for chain, (order, inverted) in sorted(chains.items()):
         print(f'chain {chain}: {len(order)} flops{", inverted" if inverted else ""}')
     if outside:
