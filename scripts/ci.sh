@@ -37,6 +37,13 @@ step floorplan make check-floorplan
 step floorplan-bad-input make check-floorplan-fails
 step equivalence make eq
 step early make early
+step early-eco make early-eco
+step early-eco130 make early-eco130
+
+# COMPACT DERIVATIVE THROUGH GLOBAL PLACEMENT
+step compact-flow make compact-ci-flow
+step compact-floorplan make check-floorplan-compact FLOORPLAN_DEF=build/compact/ci/placed.def
+step early-compact make early-compact
 
 # SCAN AND FOUR-STATE CHECKS
 step scan-shift make scan-shift
