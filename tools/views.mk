@@ -25,6 +25,11 @@ VIEWS_ECO130_PERIOD := 7.6923
 VIEWS_ECO130_SPEF ?= $(BUILD)/signoff/$(TOP)_eco130/parasitics
 VIEWS_ECO130_FUNC_SDC := constraints/$(TOP)_eco130.sdc
 
+VIEWS_COMPACT_DB := $(PNR_COMPACT_DIR)
+VIEWS_COMPACT_NAME := $(TOP)_compact
+VIEWS_COMPACT_PERIOD := 8.3333
+VIEWS_COMPACT_SPEF ?= $(BUILD)/signoff/$(TOP)_compact/parasitics
+
 VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) DESIGN_NAME=$(TOP)
 
 # A level's own constraints follow the project SDC in the functional mode
@@ -32,9 +37,9 @@ VIEWS_ENV = FLOW_DIR=$(CURDIR)/flow PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) DESI
 # $(call views_sdc_files,MODE,FUNCTIONAL SDC)
 views_sdc_files = $(abspath $(VIEWS_SDC_SOURCE) $(if $(filter func,$1),$2))
 
-.PHONY: views views-base views-eco views-eco130
+.PHONY: views views-base views-eco views-eco130 views-compact
 
-views: views-base views-eco views-eco130
+views: views-base views-eco views-eco130 views-compact
 
 # $(call views_rules,KEY,DATABASE,NAME,PERIOD,SPEF,FUNCTIONAL SDC)
 define views_rules
@@ -99,3 +104,4 @@ endef
 $(eval $(call views_rules,base,$(VIEWS_BASE_DB),$(VIEWS_BASE_NAME),$(VIEWS_BASE_PERIOD),$(VIEWS_BASE_SPEF)))
 $(eval $(call views_rules,eco,$(VIEWS_ECO_DB),$(VIEWS_ECO_NAME),$(VIEWS_ECO_PERIOD),$(VIEWS_ECO_SPEF)))
 $(eval $(call views_rules,eco130,$(VIEWS_ECO130_DB),$(VIEWS_ECO130_NAME),$(VIEWS_ECO130_PERIOD),$(VIEWS_ECO130_SPEF),$(VIEWS_ECO130_FUNC_SDC)))
+$(eval $(call views_rules,compact,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_NAME),$(VIEWS_COMPACT_PERIOD),$(VIEWS_COMPACT_SPEF)))
