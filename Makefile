@@ -5,10 +5,11 @@ PDK     := /opt/pdk/ihp-sg13g2/libs.ref
 CONFIG  := signoff/$(TOP).toml
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO130_CONFIG := signoff/$(TOP)_eco130.toml
+COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 JOBS    ?= 8
 
 .PHONY: all help bench mutants function early signoff signoff-scripts signoff-eco signoff-scripts-eco \
-	signoff-eco130 signoff-scripts-eco130 ci clean
+	signoff-eco130 signoff-scripts-eco130 signoff-compact signoff-scripts-compact signoff-databases ci clean
 
 all: place
 
@@ -30,11 +31,15 @@ help:
 	@echo "scan-shift  shift simulation through every scan chain"
 	@echo "xcheck      four-state run: no control output unknown after reset"
 	@echo "ci          everything CI runs"
-	@echo "signoff     the full sign-off runs of the base, the 120 MHz and the 130 MHz database, with the own checks"
+	@echo "signoff     every database built, then the sign-off runs and own checks of the base, the 120 MHz and"
+	@echo "            130 MHz databases and the compact derivative side by side"
 	@echo "eco         the timing ECO rounds to 120 MHz on the final base, each proved equal to it"
 	@echo "signoff-eco the ECO's sign-off run and own checks alone"
 	@echo "eco130      the timing ECO rounds to 130 MHz on the 120 MHz database, each proved equal to the base"
 	@echo "signoff-eco130 the 130 MHz grade's sign-off run and own checks alone"
+	@echo "compact-final the compact derivative's layout (compact-place, compact-route, compact-ci-flow: stages)"
+	@echo "signoff-compact the compact derivative's sign-off run and own checks alone"
+	@echo "floorplan-budget cell density and routing overflow of the compact derivative's floorplan areas"
 	@echo "views       hand-off views of every database (views-base, views-eco, views-eco130)"
 	@echo "check-views views of the base held to its database (check-views-eco, check-views-eco130, check-views-fails)"
 	@echo "eco-endpoints endpoints of a sign-off run by class, SRAM read capture paths before and after a round"
@@ -58,23 +63,57 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 
-# The sign-off command, then the project's own checks on the same layout
+# The sign-off command, then the project's own checks on the same layout.
+# make signoff builds every database first, one after another at the flow's
+# thread count, with the base's clock table that the ECO levels are held to.
+# The four levels' sign-off runs and own checks then go side by side, each
+# sign-off run with SIGNOFF_SHARE threads, since most of a run is the DRC
+# deck on one core.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS := base eco eco130 compact
+SIGNOFF_SHARE ?= 4
 
-signoff: final
+signoff:
+	$(MAKE) signoff-databases
+	$(MAKE) -j $(words $(SIGNOFF_LEVELS)) --output-sync=line JOBS=$(SIGNOFF_SHARE) \
+		$(SIGNOFF_LEVELS:%=signoff-level-%)
+
+signoff-databases: final eco eco130 compact-final $(CLOCK_BASE_TABLE)
+
+.PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
+
+signoff-level-base:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-scripts
 	$(MAKE) views-base check-views
-	$(MAKE) signoff-eco
-	$(MAKE) signoff-eco130
 
-# The ECO's sign-off and its own checks: the same checks on the ECO database,
-# and the change count against the base
-signoff-eco: eco
+signoff-level-eco:
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-scripts-eco
 	$(MAKE) views-eco check-views-eco
 
+signoff-level-eco130:
+	signoff run $(ECO130_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-scripts-eco130
+	$(MAKE) views-eco130 check-views-eco130
+
+signoff-level-compact:
+	signoff run $(COMPACT_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) signoff-scripts-compact
+	$(MAKE) views-compact check-views-compact
+
+# One level alone, with the databases it starts from
+signoff-eco: eco $(CLOCK_BASE_TABLE)
+	$(MAKE) signoff-level-eco
+
+signoff-eco130: eco130 $(CLOCK_BASE_TABLE)
+	$(MAKE) signoff-level-eco130
+
+signoff-compact: compact-final
+	$(MAKE) signoff-level-compact
+
+# The ECO's own checks: the same checks on the ECO database, and the change
+# count against the base
 signoff-scripts-eco: eco
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/eco/final.def
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/eco/final.def CLOCK_DIR=$(BUILD)/eco/clock
@@ -83,11 +122,6 @@ signoff-scripts-eco: eco
 
 # The 130 MHz grade: the same checks on its database, the clock sinks held to
 # the base, and the change count over the 120 and 130 MHz rounds
-signoff-eco130: eco130
-	signoff run $(ECO130_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-scripts-eco130
-	$(MAKE) views-eco130 check-views-eco130
-
 signoff-scripts-eco130: eco130
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/eco130/final.def
 	$(MAKE) clock-report CLOCK_DEF=$(BUILD)/eco130/final.def CLOCK_DIR=$(BUILD)/eco130/clock
@@ -96,9 +130,20 @@ signoff-scripts-eco130: eco130
 	$(MAKE) eco-changes ECO_DEF=$(BUILD)/eco130/final.def ECO_CHANGES_DIR=$(BUILD)/eco130_changes \
 		ECO_ROUND_DEFS="$(ECO_ROUNDS:%=$(BUILD)/eco/round%/final.def) $(ECO130_ROUNDS:%=$(BUILD)/eco130/round%/final.def)"
 
+# The compact derivative: its own floorplan check with the bad cases, the
+# clock tree on its own, scan shift with the spare flops skipped, and the
+# floorplan areas' density and overflow
+signoff-scripts-compact: compact-final
+	$(MAKE) check-floorplan-compact check-floorplan-compact-fails
+	$(MAKE) clock-report CLOCK_DEF=$(PNR_COMPACT_DIR)/final.def CLOCK_DIR=$(PNR_COMPACT_DIR)/clock CLOCK_BASE=
+	$(MAKE) scan-shift-compact
+	$(MAKE) floorplan-budget floorplan-budget-fails
+
+# The base's clock report goes to a folder of its own, because the table in
+# build/pnr/clock is what the ECO levels read meanwhile.
 signoff-scripts: final
 	$(MAKE) check-floorplan FLOORPLAN_DEF=$(BUILD)/pnr/final.def
-	$(MAKE) clock-report
+	$(MAKE) clock-report CLOCK_DIR=$(BUILD)/pnr/clock_check
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/pnr/final.v SCAN_STITCH_LOG=$(BUILD)/pnr/logs/5_global.log SCAN_DIR=$(BUILD)/scan_final
 	$(MAKE) xcheck
 

@@ -12,7 +12,7 @@ VIEWS_CHECK = $(PYTHON) scripts/check_views.py --top $(TOP) --sdc constraints/$(
 views_check_args = --name $2 --views $(VIEWS_DIR)/$2 --def $1/final.def --gds $1/final.gds \
 	--parasitics $4 --period $3
 
-.PHONY: check-views check-views-eco check-views-eco130 check-views-fails
+.PHONY: check-views check-views-eco check-views-eco130 check-views-compact check-views-fails
 
 check-views: views-base
 	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_BASE_DB),$(VIEWS_BASE_NAME),$(VIEWS_BASE_PERIOD),$(VIEWS_BASE_SPEF)) \
@@ -25,6 +25,10 @@ check-views-eco: views-eco
 check-views-eco130: views-eco130
 	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_ECO130_DB),$(VIEWS_ECO130_NAME),$(VIEWS_ECO130_PERIOD),$(VIEWS_ECO130_SPEF)) \
 		$(VIEWS_ECO130_FUNC_SDC:%=--func-sdc %) --work $(VIEWS_DIR)/check/$(VIEWS_ECO130_NAME)
+
+check-views-compact: views-compact
+	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_COMPACT_DB),$(VIEWS_COMPACT_NAME),$(VIEWS_COMPACT_PERIOD),$(VIEWS_COMPACT_SPEF)) \
+		--work $(VIEWS_DIR)/check/$(VIEWS_COMPACT_NAME)
 
 # A LEF with a moved pin, a pin table out of order, a fast corner timed with
 # the slow model and an SDC that sources a file must each be refused.
