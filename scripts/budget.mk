@@ -28,3 +28,24 @@ floorplan-budget-fails: $(BUDGET_DEF)
 		|| { echo "floorplan-budget-fails: the script stopped for another reason"; cat $(BUDGET_DIR)/bad.log; exit 1; }
 	@cat $(BUDGET_DIR)/bad.log
 	@echo "floorplan-budget-fails: refused as expected"
+
+# FLOW AGAINST SIGN-OFF
+# The flow's own worst setup endpoints of the compact database, with its own
+# extraction, held to the sign-off run of the same database.
+FLOW_ENDS_RUN ?= $(BUILD)/signoff/$(TOP)_compact
+FLOW_ENDS_COUNT ?= 100
+
+.PHONY: flow-endpoints-compact
+
+flow-endpoints-compact: $(PNR_COMPACT_DIR)/final.def $(PNR_COMPACT_DIR)/final.spef
+	@mkdir -p $(BUDGET_DIR)
+	cp $(PNR_COMPACT_DIR)/final.spef $(BUDGET_DIR)/flow.spef
+	FLOW_DIR=$(CURDIR)/flow/compact PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) RESULTS_DIR=$(abspath $(BUDGET_DIR)) \
+	REPORTS_DIR=$(abspath $(BUDGET_DIR)) SDC_FILE=$(abspath constraints/$(TOP).sdc) \
+	ENDPOINTS_DEF=$(abspath $(PNR_COMPACT_DIR)/final.def) ENDPOINTS_SPEF=$(abspath $(BUDGET_DIR))/flow.spef \
+	ENDPOINTS_COUNT=$(FLOW_ENDS_COUNT) ENDPOINTS_OUT=$(abspath $(BUDGET_DIR))/flow.setup.tsv \
+	$(OPENROAD) -no_splash -exit scripts/flow_endpoints.tcl > $(BUDGET_DIR)/flow_endpoints.log 2>&1 \
+		|| { tail -n 20 $(BUDGET_DIR)/flow_endpoints.log; exit 1; }
+	@tail -n 1 $(BUDGET_DIR)/flow_endpoints.log
+	$(PYTHON) scripts/eco_endpoints.py $(FLOW_ENDS_RUN) --after $(FLOW_ENDS_RUN) --own $(BUDGET_DIR)/flow.setup.tsv \
+		| tee $(BUDGET_DIR)/flow_against_signoff.txt
