@@ -363,3 +363,75 @@ were taken into the plan and the limits:
      - the clock report of each ECO database (within 5 ps; 2.4 ps at
        130 MHz), and ``clock-report-fails`` on a database with one clock
        wire moved
+
+Review of the compact derivative
+--------------------------------
+
+After release 1.1 the derivative's section of the plan, its limits and the
+base's floorplan, power-grid and timing records were read again for an
+outline of 85% of the base's die, and the outline, channels, pins and margins
+recomputed. The area, the 322 south pins, the port budgets, the uncertainty,
+the IR drop and the SRAM read windows held. Five findings were taken into the
+plan and the limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CD-1
+     - high
+     - The base's staging block leaves a field of 721 um on the derivative's
+       core, and the reorder macro (685.5 um) would leave a 35 um gap beside
+       it for the stripe-table and free-list nets to the band, about 100
+       usable tracks for some 170 nets. The base's 40 um gap overflowed.
+     - Arrange the macros again so that no channel between the band and a
+       macro's pins is short of tracks, and give each channel's supply
+       against its nets in the specification.
+     - the specification's channel table; runs compact-01 (stacked field,
+       19,897 gcells over), compact-02 and compact-03 (reorder on the band,
+       global route with no edge short of tracks, congestion maps and area
+       densities in each record)
+   * - CD-2
+     - high
+     - A held spare flop stops the tree builder; spare flops made before
+       stitching join the chains; made after it, a flop with no scan input
+       fails the scan check.
+     - Add spares after stitching and before the tree; hold the gates with
+       tied inputs; leave the flops free on ``clk_core`` with D and reset
+       tied, out of the chains, and have the scan checks name and skip them.
+     - run compact-03 (43 clusters through the tree); the floorplan check's
+       spare and scan items and ``scan-shift-compact`` (86 spare flops
+       skipped) in run signoff-compact-01
+   * - CD-3
+     - medium
+     - Regions in pin order overlap, because the reorder unit spans from its
+       memory to the hd pins and the issuer and staging unit do the same.
+     - Derive regions per unit or register stage from the data flow, split
+       at register stages, and keep the reorder's slot-drop logic with the
+       staging room flags.
+     - the specification's region table; runs compact-01 to compact-03; the
+       floorplan check's region item, and the worst paths of run
+       signoff-compact-01 (``drop_slot`` to ``drop_room`` inside the slot
+       region)
+   * - CD-4
+     - medium
+     - The limits bounded only the area, so a square die passed, and 62% by
+       the base's rounding rule gives 3,988,185 um2, over the goal.
+     - Lock a goal on the die's aspect (1.55 to 1.65) and fix the outline in
+       sites and rows below the area goal.
+     - the sign-off's goals check in run signoff-compact-01 (3,956,286 um2,
+       1.592) and the floorplan check's outline item
+   * - CD-5
+     - medium
+     - The flow repairs to 8.33 ns, 3 ps under 8.3333 ns, and its extraction
+       read up to 94 ps off the sign-off's, so a layout that meets by a few
+       picoseconds in the flow can sign off below zero.
+     - Repair setup at 8.2 ns (at least 0.10 ns over the period) and accept
+       the level on the sign-off's slack alone.
+     - run signoff-compact-01: the flow's 100 worst endpoints against the
+       sign-off's (``make flow-endpoints-compact``)

@@ -7,8 +7,9 @@ block, ``viterbo_spe``, in IHP SG13G2. The ports, formats and rules are given
 in the Viterbo-SPE interface document, and the plan in the Viterbo-SPE
 specification. These notes cover what the chip needs around the block.
 
-Three databases are delivered, with one outline, one pin order and one clock
-tree:
+Four databases are delivered. The first three share one outline, one pin
+order and one clock tree; the compact derivative has its own outline and tree
+with the same pins:
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +26,14 @@ tree:
    * - ``viterbo_spe_eco130``, the 120 MHz database after a further ECO
      - 130 MHz (7.6923 ns)
      - signoff-eco130-01
+   * - ``viterbo_spe_compact``, the netlist laid out again on 85% of the die
+     - 120 MHz (8.3333 ns)
+     - signoff-compact-01
 
-All three come from the RTL of commit 9bccee8. The base and the 120 MHz
+All four come from the RTL of commit 9bccee8. The base and the 120 MHz
 database are those of the build of commit 68dd6fe, which later builds repeat
-byte for byte; the 130 MHz database is that of the build of commit 55bcb0e.
+byte for byte; the 130 MHz database is that of the build of commit 55bcb0e,
+and the compact derivative that of the build of commit ef96567.
 Figures below name the run that gave them; the runs are recorded in ``runs/``.
 
 
@@ -419,6 +424,65 @@ changed (0.04% of the 4% allowed), 7 of them moved by at most one row. The
 frozen items are as at 120 MHz, and the round's netlist is proved equal to
 the base's.
 
+
+Compact derivative
+------------------
+
+``viterbo_spe_compact`` is the same netlist laid out again on a smaller
+outline for the next chip, at 120 MHz (8.3333 ns) with the 120 MHz port
+budgets (run signoff-compact-01). Function, ports, pin order and pin
+positions, clock, modes, scan chains and the interface rules above are those
+of the base.
+
+* Outline: die 2,509.92 x 1,576.26 um (3,956,286 um2, 84.8% of the base's
+  die, 1.592:1), core 2,489.76 x 1,553.58 um (5,187 sites by 411 rows).
+* Pins: the base's positions, from x = 99.84 to 2,449.92 um on the south
+  edge and y = 39.90 to 459.90 um on the west edge, on the same layers; the
+  pin table ``viterbo_spe_compact_pins.csv`` lists them.
+* Supplies: 41 VDD straps at x = 55.08 + 60k um and 42 VSS straps at
+  x = 25.08 + 60k um on TopMetal1, 4 um wide over the core's height. The
+  static IR drop on the workload is 0.047% on VDD and 0.051% on VSS, and the
+  power 66.0 mW at the typical corner.
+* Clock tree: mean insertion 1.815 ns at the slow corner and 0.802 ns at the
+  fast one; the 400 port registers lie within 0.091 ns (slow) and 0.034 ns
+  (fast) of the mean, and the port budgets count from that mean. Each SRAM's
+  clock leads the flops at its pins by 0.42 to 0.64 ns at the slow corner
+  (clock report of run signoff-compact-01).
+* Timing: setup +0.841 ns at the slow corner, hold +0.072 ns at the fast
+  one.
+
+Worst port slack of the derivative inside the block, functional mode (ns,
+from the sign-off run's endpoint table; mc_ready is the worst start of no
+hold endpoint, so its hold is not listed there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at 8.3333 ns
+     - Hold
+   * - hc inputs / hc_ready
+     - +1.342 / +3.233
+     - +0.111 / +0.166
+   * - hd_ready / hd outputs
+     - +1.709 / +3.964
+     - +0.184 / +0.130
+   * - mc_ready / mc outputs
+     - +1.113 / +1.143
+     - not listed / +0.498
+   * - cp inputs
+     - +2.849
+     - +0.149
+
+Spare cells for metal-only changes: 43 clusters named ``spare_NN``, on a
+grid of about 207 by 194 um over the core and two in each pair channel (the
+nearest clusters lie 190 to 393 um apart). Each holds two ``nand2_2``, two
+``nor2_2``, two ``inv_2``, a ``buf_2``, a ``mux2_1``, an ``a21oi_2``, an
+``xor2_1`` and two ``dfrbp_1``, 516 cells and 9,440 um2 in all, with a high
+and a low tie cell. Gate inputs are on the cluster's low tie. The flops are
+clocked by ``clk_core`` on the tree, with D low (through a buffer) and
+RESET_B high, and are in no scan chain, so a change that uses one must also
+decide its scan. The spare cells are in the netlist views.
 
 Rebuilding
 ----------
