@@ -5,7 +5,9 @@ One row per run that decided something. Timing is at the slow corner (1.08 V,
 125 C) with 5% derates and 3% setup uncertainty. Placed runs use ideal clocks,
 since the tree is not built yet. WNS is given at the 8.6957 ns sign-off period
 and, in brackets, at the 8.33 ns repair target (8.3333 ns, the ECO's period,
-for the ECO rows, and 7.6923 ns for the 130 MHz rows). From route-02 on, the
+for the ECO rows, and 7.6923 ns for the 130 MHz rows; for the compact
+derivative's rows the figure in brackets is at 8.3333 ns, its sign-off
+period, and its repair target is 8.2 ns). From route-02 on, the
 flow scales capacitance and reads Liberty as the sign-off does.
 
 .. list-table::
@@ -182,3 +184,39 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean, all three
      - SIGNOFF PASS all three, record 17 of 17 each
      - `release-1.1 <release-1.1.rst>`_
+   * - compact-01
+     - compact derivative placed: control macros stacked on the east edge, regions kept through repair
+     - (-6.645 at 8.3333 ns)
+     - not run
+     - not run
+     - 19,897 (estimate)
+     - not run
+     - 961,077 um2 cells placed
+     - `compact-01 <compact-01.rst>`_
+   * - compact-02
+     - reorder SRAM on the band facing the field, regions released before repair; stopped at global route
+     - (+0.654 at 8.3333 ns placed, -0.989 at 8.2 ns at global route)
+     - 0 placed
+     - not run
+     - 11,821 (estimate); 30,189 tracks over the reserves at global route
+     - not run
+     - 956,677 um2 cells placed
+     - `compact-02 <compact-02.rst>`_
+   * - compact-03
+     - regions released before timing-driven placement, lower layer reserves; routed
+     - (+0.794 at 8.3333 ns, flow's extraction)
+     - 0
+     - +0.072
+     - 327 tracks over the reserves, none short of tracks
+     - 0 router violations
+     - 994,313 um2 cells, 66.1%
+     - `compact-03 <compact-03.rst>`_
+   * - signoff-compact-01
+     - full sign-off of viterbo_spe_compact, clean checkout of ef96567
+     - (+0.841 at 8.3333 ns)
+     - 0
+     - +0.072
+     - not applicable
+     - 0 DRC, LVS clean
+     - die 3,956,286 um2, 1.592:1, 66.0 mW; views check fails at mc_ready hold
+     - `signoff-compact-01 <signoff-compact-01.rst>`_
