@@ -7,7 +7,9 @@ stripes ahead of each confirmed stream from the member disks into a 32 KiB
 staging buffer, and delivers the data to the controller's cache in host order.
 It is one flat level with one clock (`clk_core`), full scan and 12 SRAMs. The
 base is signed off at 115 MHz, and two timing ECO databases on the same
-layout at 120 MHz and 130 MHz.
+layout at 120 MHz and 130 MHz. A compact derivative lays the same netlist out
+again at 120 MHz on 85% of the base's die, with spare cells for metal-only
+changes; its layout picture is in run compact-03.
 
 ![Layout of the 130 MHz database: eight staging banks in two columns at the top left, the volume table below them, the free list, stripe table and reorder SRAM on the right, and the logic band along the south edge coloured by unit](doc/layout.png)
 
@@ -17,6 +19,14 @@ SRAMs are pale green and labelled; standard cells are coloured by unit
 (legend on the right); routing, supplies and fill are hidden.*
 
 ## Releases
+
+Release 1.2 is commit `74f9f0c`. It adds the compact derivative,
+`viterbo_spe_compact`. `make signoff SIGNOFF_FLAGS=--release`, run once as
+one call on a clean checkout of that commit, gave **SIGNOFF PASS** at all four
+levels with the record check holding every main figure within 2% of
+`runs/signoff.csv`, and rebuilt the three earlier databases byte for byte
+with their records unchanged (run release-1.2). The call ends with exit 2,
+because the compact derivative's views check fails (Open, below).
 
 Release 1.1 is commit `682b1d9`. It adds the 130 MHz speed grade,
 `viterbo_spe_eco130`. The release runs (`signoff run ... --release`) of all
@@ -30,38 +40,40 @@ release-1.0).
 
 ## Targets and results
 
-All three levels come from the RTL of commit `9bccee8`. The base and the
+All four levels come from the RTL of commit `9bccee8`. The base and the
 120 MHz database were built and signed off from a clean checkout of commit
 `68dd6fe` with an empty build folder (runs signoff-03 and signoff-eco-01), the
 130 MHz database from a clean checkout of commit `55bcb0e` (run
-signoff-eco130-01), whose build repeats the other two byte for byte. Timing is
-at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, hold
-at the fast corner (1.32 V, -40 C), in the functional and the shift mode.
+signoff-eco130-01), whose build repeats the other two byte for byte, and the
+compact derivative from a clean checkout of commit `ef96567` (run
+signoff-compact-01). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+and 3% setup uncertainty, hold at the fast corner (1.32 V, -40 C), in the
+functional and the shift mode.
 
-| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz |
-|---|---|---|---|---|
-| Clock | 8.6957 / 8.3333 / 7.6923 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) |
-| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) |
-| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) |
-| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) |
-| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) |
-| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged |
-| Outline (goal: die at most 4,664,000 um2) | frozen at RTL freeze | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) |
-| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% |
-| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS |
-| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean |
-| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) |
-| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz |
-| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) |
+| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | Compact, 120 MHz |
+|---|---|---|---|---|---|
+| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.841 ns, hold +0.072 ns (signoff-compact-01) |
+| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.113 ns (signoff-compact-01) |
+| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) | not an ECO: laid out again by the flow |
+| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.091 ns of the mean, SRAM leads 0.42 to 0.64 ns (signoff-compact-01) |
+| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,135 with 516 spare cells (signoff-compact-01) |
+| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged | 12, arranged again (specification, compact derivative) |
+| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-01) |
+| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% | 62.6% at the start, 66.1% routed |
+| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-01) |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.047% VDD, 0.051% VSS |
+| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean |
+| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-01) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-01) |
+| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz |
+| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check fails: Liberty hold at mc_ready 34 ps optimistic at the slow corner (signoff-compact-01 build) |
 
 ## Status
 
 Closed:
 
-- Specification, interface, review tables (DR, SR, CR and SG findings) and
-  integration notes for all three databases (`doc/`).
+- Specification, interface, review tables (DR, SR, CR, SG and CD findings)
+  and integration notes for all four databases (`doc/`).
 - Reference model and Murphi models (`model/`, `make model`).
 - RTL, frozen at commit `9bccee8` after the CR-1 fix (`rtl/`),
   `STREAM_ENTRIES` = 12. CR-2 corrected the interface and the bench.
@@ -81,6 +93,18 @@ Closed:
   failing on a database with one clock wire moved (signoff-eco130-01).
 - Hand-off views of all three databases and their check (`make views`,
   `make check-views`, `make check-views-eco`, `make check-views-eco130`).
+- The compact derivative `viterbo_spe_compact` (`flow/compact/`, runs
+  compact-01 to compact-03, signoff-compact-01): outline fixed in sites and
+  rows below both goals, the reorder SRAM moved to the band's east end
+  facing the slot-state field, the channel supply against net counts in the
+  specification, placement regions per unit and bank pair that guide the
+  first placement, 43 spare-cell clusters (0.95% of the cell area) before the
+  clock tree, setup repaired at 8.2 ns. SIGNOFF PASS with +0.841 ns setup.
+  Its own checks pass (floorplan with nine bad cases, clock report, scan
+  shift with the spare flops skipped, floorplan budget) except the views
+  check, below.
+- CI runs the early constraint check on all four levels, and the compact
+  flow through global placement with its floorplan check.
 
 Open and weaknesses:
 
@@ -89,21 +113,30 @@ Open and weaknesses:
 - The 130 MHz grade has +0.148 ns of setup. The staging lookup paths still
   hold a `nand4_1` into about 80 fF (run eco130-01), the next lever for a
   faster grade.
-- The placer did not keep the planned west-to-east order of the band's units
-  (the specification's floorplan section gives both); the band has no
-  placement regions.
+- The placer did not keep the planned west-to-east order of the base's band
+  units (the specification's floorplan section gives both); the base's band
+  has no placement regions.
+- The compact derivative's views check fails: its Liberty models give the
+  hold of `mc_ready` 34.3 ps (slow) and 29.6 ps (typical) better than the
+  database, over the check's +25 ps; the fast model passes, and the
+  database's hold there is +1.288 ns at the slow corner. `mc_ready` runs about
+  800 um to the issuer's skid clock gate in the field. A region for the mc
+  output stage at its pins was tried and failed hold at a bank 7 SRAM input
+  by 8 ps, so it was taken back (signoff-compact-01). `make signoff` and
+  `make signoff-compact` end with this failure.
+- In the compact derivative the mapper's registers drifted up to 270 um out
+  of their region box in the timing-driven placement (84% within 100 um,
+  compact-03), and the spare flops' D inputs reach their tie through a
+  buffer that repair added.
+- The compact flow keeps back fewer routing tracks than the base's (50%,
+  40%, 10%, 10% on Metal2 to Metal5), so the global-route overflow figures of
+  the two are not on one scale; neither has an edge short of real tracks.
 - The IR drop is taken with every TopMetal1 strap fed, so the chip's grid is
   left out; the chip has the rest of the 3%.
 - Mutant survivors: one (survivor 4, a 4-cycle longer mapper latency on an
   inactive volume) is caught by no test, and three are equivalent by
   reasoning (run mutants-02). The testbench was locked for the 130 MHz job,
   so survivor 4 stays listed.
-- For release 1.1, `make signoff` was not run as one call. Its 130 MHz part
-  ran from a clean checkout (signoff-eco130-01), the release runs of all
-  three levels ran on that build, and the 120 MHz clock report against the
-  base was run on it. The base's and the 120 MHz database's other own checks
-  and views were not run again: their databases are byte-identical to
-  release 1.0's, whose runs passed them.
 - The 2.3 ps move of the clock arrival at bank 4 `capture_data[29]` in the
   130 MHz database was not traced to its cause; no clock cell or clock net
   changed (eco130-01).
@@ -114,7 +147,8 @@ Open and weaknesses:
 - The base's flow reads scan paths as held in its check before detailed
   routing (route-02, Open).
 
-`signoff/pending` does not exist because nothing fails at any level.
+`signoff/pending` does not exist because the sign-off command fails nothing
+at any level; the views miss above is the project's own check.
 
 ## Building and testing
 
@@ -122,17 +156,23 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's test, the sign-off command on lock, design, bench, coverage
 and mutants, the flow through global placement, the floorplan check and its
 failure on a bad input, equivalence of the placed netlist with the RTL, the
-early constraint check, the scan shift simulation, the four-state check, and
-the ECO change count and the endpoint classes of the ECO records on their
-written bad inputs. A clean clone passed 19 of 19
-steps in 6 min 19 s at commit ac09d9a.
+early constraint check of all four levels, the compact derivative's flow
+through global placement and its floorplan check, the scan shift simulation,
+the four-state check, and the ECO change count and the endpoint classes of
+the ECO records on their written bad inputs. A clean clone passed 24 of 24
+steps in 8 min 58 s at commit ef96567.
 
-`make signoff` rebuilds and signs off all three levels from a clean checkout,
-with the project's own checks and the hand-off views (about three hours, most
-of it in the DRC deck). `make signoff-eco130` builds and signs off the
-130 MHz grade alone (with the base and the 120 MHz database it starts from).
-Other targets: `make help` lists them (`synth`, `final`, `eco`, `eco130`,
-`views`, `check-views`, `clock-report`, `layout-image`, `model` and more).
+`make signoff` rebuilds all four databases from a clean checkout, one after
+another, and then runs the four levels' sign-off runs and own checks side by
+side, with four threads for each sign-off run (`SIGNOFF_SHARE`), the hand-off
+views included. On a clean checkout of 74f9f0c the call took 48 minutes here
+(14 of them building the databases) and about 43 GB of memory at its peak
+(run release-1.2). `make signoff-compact` builds and signs off the
+compact derivative alone, and `make signoff-eco130` the 130 MHz grade (with
+the base and the 120 MHz database it starts from). Other targets: `make help`
+lists them (`synth`, `final`, `eco`, `eco130`, `compact-final`, `views`,
+`check-views`, `clock-report`, `floorplan-budget`, `layout-image`, `model`
+and more).
 
 The project needs the `signoff` command, the four flow tools described in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence),
@@ -148,10 +188,10 @@ Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
 | `model/` | reference model and Murphi models |
 | `doc/` | specification, interface, review table, integration notes |
 | `constraints/` | SDC for both modes, and the 130 MHz port budgets |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; hand-off view scripts in `flow/views/` |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; the compact derivative's floorplan, regions, placement and spare cells in `flow/compact/`; hand-off view scripts in `flow/views/` |
 | `eco/` | the timing ECO round and its settings per level |
 | `tools/` | tool-specific make includes, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `scripts/` | CI driver, the project's own checks (floorplan, clock, scan shift, ECO change count, views), layout picture |
+| `scripts/` | CI driver, the project's own checks (floorplan, clock, scan shift, ECO change count, views), floorplan budget and congestion map, layout picture |
 | `runs/` | table of runs and their records |
 | `tests/cases/` | inputs written for the project's own checks |
