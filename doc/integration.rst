@@ -324,11 +324,15 @@ slot and drops the late bursts by their old epoch.
 Hand-off views
 --------------
 
-``make views-base``, ``make views-eco`` and ``make views-eco130`` build the
-views of each database into ``build/views/NAME`` after that database's
-sign-off run, and ``make check-views``, ``make check-views-eco`` and ``make
-check-views-eco130`` hold them to the database. ``make signoff`` runs all
-six. The SDC views of the 130 MHz database carry its port budgets in ns. Every view names the cell ``viterbo_spe``.
+``make views-base``, ``make views-eco``, ``make views-eco130`` and ``make
+views-compact`` build the views of each database into ``build/views/NAME``
+after that database's sign-off run, and ``make check-views``, ``make
+check-views-eco``, ``make check-views-eco130`` and ``make check-views-compact``
+hold them to the database. ``make signoff`` runs all eight. The compact
+derivative's Liberty models fail the check at the hold of ``mc_ready`` in the
+slow and typical corners (34.3 and 29.6 ps better than the database, over
++25 ps; run signoff-compact-01): the chip should take that pin's hold from
+the flat database or add that margin. The SDC views of the 130 MHz database carry its port budgets in ns. Every view names the cell ``viterbo_spe``.
 
 .. list-table::
    :header-rows: 1
@@ -487,15 +491,14 @@ decide its scan. The spare cells are in the netlist views.
 Rebuilding
 ----------
 
-From a clean checkout, ``make signoff`` synthesizes, lays out and signs off the
-base, runs the project's own checks, builds and checks the base's views, runs
-the ECO rounds, signs off ``viterbo_spe_eco``, runs the same checks and the
-change count on it, and builds and checks its views, then does the same for
-``viterbo_spe_eco130`` after its round. The build repeats byte
-for byte at the pinned thread count (run route-02). ``make final``, ``make
-eco``, ``make eco130`` and the ``views-*`` targets build single parts, and
-``make signoff-eco130`` signs off the 130 MHz grade alone.
-
+From a clean checkout, ``make signoff`` synthesizes, lays out the base, runs
+the ECO rounds of both grades and lays out the compact derivative, one after
+another, and then signs off the four levels side by side, each with its own
+checks and its views. The build repeats byte for byte at the pinned thread
+count (runs route-02 and release-1.2). ``make final``, ``make eco``, ``make
+eco130``, ``make compact-final`` and the ``views-*`` targets build single
+parts, and ``make signoff-eco130`` and ``make signoff-compact`` sign off one
+level alone.
 
 Not checked
 -----------

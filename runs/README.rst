@@ -220,3 +220,12 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean
      - die 3,956,286 um2, 1.592:1, 66.0 mW; views check fails at mc_ready hold
      - `signoff-compact-01 <signoff-compact-01.rst>`_
+   * - release-1.2
+     - make signoff SIGNOFF_FLAGS=--release on 74f9f0c, all four levels side by side
+     - +0.692; (+0.341 at 8.3333 ns; +0.148 at 7.6923 ns; compact +0.841 at 8.3333 ns)
+     - 0
+     - +0.041 base, +0.051 both ECO levels, +0.072 compact
+     - not applicable
+     - 0 DRC, LVS clean, all four
+     - SIGNOFF PASS all four, record 17 of 17 (compact 18 of 18); compact views check fails
+     - `release-1.2 <release-1.2.rst>`_
