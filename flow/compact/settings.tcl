@@ -41,6 +41,11 @@ set regions {
     {u_prefetch_issue.* u_reorder.* u_free_list.*}
 }
 
+# Regions of a port's register stage stay through the timing-driven
+# placement, which would draw the stage back towards its logic, and go before
+# repair.
+set pin_stage_regions {mc_out}
+
 # SPARE CELLS
 # One cluster: gates held with their inputs tied, and flops left to the clock
 # tree with D and reset tied.
