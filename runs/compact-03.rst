@@ -8,8 +8,9 @@ The router keeps back 50%, 40%, 10% and 10% of the tracks on Metal2 to
 Metal5, in place of the base's 65%, 50%, 15% and 15%: the derivative has the
 base's wires on 85% of its area, and the base's reserves were chosen for
 routing time, of which the whole flow here takes under three minutes. This is
-the derivative's flow as committed (``make compact-final``), and its database
-is the one signed off in run signoff-compact-01.
+the derivative's flow of commit ef96567 (``make compact-final``), and its
+database is the one signed off in run signoff-compact-01. Its views check
+failed at ``mc_ready`` (compact-04 and compact-05 mend that).
 
 .. list-table::
    :header-rows: 1
