@@ -711,10 +711,7 @@ Regions
    fanin up to the registers before them. The placer closes a region's box to
    every cell outside it, and buffers added by timing-driven placement and by
    repair join no region, so the regions guide the first global placement and
-   are released before the timing-driven one. A port's register stage is the
-   exception: the timing-driven placement would draw it back towards its
-   logic, so its small region stays until repair. Boxes are in core
-   coordinates.
+   are released before the timing-driven one. Boxes are in core coordinates.
 
 .. list-table:: Compact placement regions
    :header-rows: 1
@@ -745,18 +742,12 @@ Regions
      - 1,789-2,490, 315-1,000
      - 198,697 um2
      - 41%
-   * - mc_out
-     - the issuer's two-entry mc output queue (head and skid registers), a
-       port stage held until repair
-     - 1,300-1,750, 15-140
-     - 10,866 um2
-     - 19%
    * - control
-     - the rest of the issuer, reorder head, free list
+     - issuer, reorder head, free list
      - the field above the slot region, beside the free list and in the stripe
        channel
-     - 69,912 um2
-     - 51%
+     - 80,779 um2
+     - 59%
    * - pair (4)
      - both banks' capture and holding registers, the logic into the banks and
        the first release gate of each bit
@@ -783,7 +774,7 @@ Spare cells
    the middle of each pair channel, which gives 43 clusters. A cluster holds
    two each of ``nand2_2``, ``nor2_2`` and ``inv_2``, one ``buf_2``,
    ``mux2_1``, ``a21oi_2`` and ``xor2_1`` and two ``dfrbp_1`` flops (220 um2),
-   with a high and a low tie cell. The 516 spare cells take 9,440 um2, 0.93%
+   with a high and a low tie cell. The 516 spare cells take 9,440 um2, 0.95%
    of the standard-cell area. They are added after scan stitching and repair, before
    the clock tree. Gates are held with every input on the cluster's low tie.
    Flops are left free, because a held flop stops the tree builder: their
@@ -799,14 +790,11 @@ Power, clock and scan
    each SRAM's clock taken about 0.5 ns ahead of the flops at its pins; eight
    chains stitched by location after the first global placement.
 
-Setup and hold margins
+Setup margin
    The flow repairs setup at 8.2 ns, so that 0.13 ns stands over the
    derivative's period in the flow's own timing. The flow's extraction read up
    to 94 ps off the sign-off's on the 120 MHz ECO, and the level is accepted
-   on the sign-off's slack alone. Hold is repaired with 0.12 ns in hand, where
-   the base keeps 0.10 ns: a placement of the derivative whose SRAM input
-   hold the flow read at 0 ps after a 0.10 ns repair missed by 8 ps at the
-   sign-off.
+   on the sign-off's slack alone.
 
 RTL freeze
 ----------

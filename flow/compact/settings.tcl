@@ -18,9 +18,6 @@ set reorder_lift 60.0                   ;# cp routes under the reorder SRAM
 # PLACEMENT
 set place_density 0.62
 
-# CLOCK TREE
-set hold_margin 0.12                    ;# SRAM input hold after extraction
-
 # REGIONS
 # Registers by unit or register stage, with one or more boxes in core
 # coordinates (um) each. Logic in their fanin goes with them.
@@ -35,16 +32,9 @@ set regions {
     {u_staging.state_* u_staging.look_* u_staging.update_* u_staging.pending_* u_staging.push_*
      u_staging.complete_room* u_staging.drop_room* u_staging.event_* u_staging.track_*
      u_reorder.drop_* u_reorder.idle_* u_reorder.push_a_*}
-  mc_out  {{1300 15 1750 140}}
-    {u_prefetch_issue.head_* u_prefetch_issue.skid_*}
   control {{1789 1000 2489.76 1067} {1909 1075 2067 1314} {1893 1314 2489.76 1400}}
     {u_prefetch_issue.* u_reorder.* u_free_list.*}
 }
-
-# Regions of a port's register stage stay through the timing-driven
-# placement, which would draw the stage back towards its logic, and go before
-# repair.
-set pin_stage_regions {mc_out}
 
 # SPARE CELLS
 # One cluster: gates held with their inputs tied, and flops left to the clock
