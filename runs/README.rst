@@ -220,12 +220,30 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean
      - die 3,956,286 um2, 1.592:1, 66.0 mW; views check fails at mc_ready hold
      - `signoff-compact-01 <signoff-compact-01.rst>`_
-   * - release-1.2
-     - make signoff SIGNOFF_FLAGS=--release on 74f9f0c, all four levels side by side
-     - +0.692; (+0.341 at 8.3333 ns; +0.148 at 7.6923 ns; compact +0.841 at 8.3333 ns)
+   * - compact-04
+     - mc output stage given a region at its pins, released before the timing-driven placement; working build
+     - (+0.530 at 8.3333 ns, sign-off slack alone)
      - 0
-     - +0.041 base, +0.051 both ECO levels, +0.072 compact
+     - +0.063
+     - not run
+     - not run
+     - floorplan check refused: 48.6% of the stage within 100 um of its pins
+     - `compact-04 <compact-04.rst>`_
+   * - compact-05
+     - the mc output stage's region held until repair, hold margin 0.12 ns; routed
+     - (+0.425 at 8.3333 ns, flow's extraction)
+     - 0
+     - +0.082
+     - 827 tracks over the reserves, none short of tracks
+     - 0 router violations
+     - 995,093 um2 cells, 66.2%; taken back
+     - `compact-05 <compact-05.rst>`_
+   * - signoff-compact-02
+     - full sign-off of compact-05, clean checkout of 7b39425
+     - (+0.474 at 8.3333 ns)
+     - 0
+     - +0.077
      - not applicable
-     - 0 DRC, LVS clean, all four
-     - SIGNOFF PASS all four, record 17 of 17 (compact 18 of 18); compact views check fails
-     - `release-1.2 <release-1.2.rst>`_
+     - 0 DRC, LVS clean
+     - SIGNOFF FAIL: clock slew 185 ps at 4 cp pin register clocks
+     - `compact-05 <compact-05.rst>`_

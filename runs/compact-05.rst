@@ -6,9 +6,12 @@ The floorplan of compact-03 with the mc output stage's region of compact-04
 pins) and the hold margin of 0.12 ns. The port stage's region stays in force
 through the timing-driven placement and is released before repair; every
 other region is released after the first global placement, as before
-(``pin_stage_regions`` in ``flow/compact/settings.tcl``). This is the
-derivative's flow as committed (``make compact-final``), signed off in run
-signoff-compact-02.
+(``pin_stage_regions`` in ``flow/compact/settings.tcl`` of commit 7b39425).
+On the working build the sign-off's slack, parasitics and electrical checks
+passed (+0.474 ns setup, +0.077 ns hold) and the views check passed (Liberty
+hold within -9.6 to +3.4 ps at the slow corner). The full sign-off of a clean
+checkout of 7b39425 then failed (run signoff-compact-02 below), and the flow
+was taken back to that of compact-03 in commit 3ea4aac.
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +119,25 @@ The floorplan check finds all 142 registers of the mc output stage within
 2 um of its box, and 75% to 99% of every other region's within 100 um (the
 control region at 75.2%, at the check's bound).
 
-Open
-----
+Full sign-off: signoff-compact-02
+---------------------------------
 
-- The control region keeps 75.2% of its registers within 100 um of its
-  boxes, just over the 75% that the check asks.
-- Spare flops' D inputs reach their low tie through a buffer that repair
-  added; the check counts them as tied.
+``make signoff-compact SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+7b39425 with an empty build folder built the same database (sha256 of the
+working build's DEF) and gave **SIGNOFF FAIL**: 28 checks passed and the
+clocks check failed. At the typical corner four clock pins of the cp pin
+registers see a slew over the 150 ps limit, the worst
+``u_staging.pin_data[56]`` at 185 ps, in both modes. Setup was +0.474 ns,
+hold +0.077 ns, IR drop 0.065%, power 66.3 mW. The make call stopped there,
+so the own checks after the sign-off run did not run in it, and the rows that
+the run wrote into its own checkout's ``runs/signoff.csv`` were not taken.
+The partial sign-off on the working build had left the clocks check out.
+
+Decision
+--------
+
+Taken back: the committed flow is that of compact-03 again, and the views
+miss at ``mc_ready`` stays open. The slow cp pin register clocks were not
+traced; the stage moved the issuer's queue into the band under the mc pins,
+where the detector and the cp registers' leaf nets are also placed, and the
+tree was not given a slew bound beyond the flow's.

@@ -121,9 +121,11 @@ Open and weaknesses:
   database, over the check's +25 ps; the fast model passes, and the
   database's hold there is +1.288 ns at the slow corner. `mc_ready` runs about
   800 um to the issuer's skid clock gate in the field. A region for the mc
-  output stage at its pins was tried and failed hold at a bank 7 SRAM input
-  by 8 ps, so it was taken back (signoff-compact-01). `make signoff` and
-  `make signoff-compact` end with this failure.
+  output stage at its pins, held until repair, with 0.12 ns of hold margin,
+  brought the models within the check (compact-04, compact-05), but its full
+  sign-off failed the clock slew limit at four cp pin registers (185 ps
+  against 150 ps, signoff-compact-02), so it was taken back. `make signoff`
+  and `make signoff-compact` end with the views failure.
 - In the compact derivative the mapper's registers drifted up to 270 um out
   of their region box in the timing-driven placement (84% within 100 um,
   compact-03), and the spare flops' D inputs reach their tie through a
