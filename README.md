@@ -162,7 +162,7 @@ early constraint check of all four levels, the compact derivative's flow
 through global placement and its floorplan check, the scan shift simulation,
 the four-state check, and the ECO change count and the endpoint classes of
 the ECO records on their written bad inputs. A clean clone passed 24 of 24
-steps in 8 min 58 s at commit ef96567.
+steps in 8 min 27 s at commit a75c663.
 
 `make signoff` rebuilds all four databases from a clean checkout, one after
 another, and then runs the four levels' sign-off runs and own checks side by
