@@ -11,7 +11,7 @@ PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl
 PNR_COMPACT_DIR := $(BUILD)/compact
 PNR_COMPACT_CI_DIR := $(PNR_COMPACT_DIR)/ci
-PNR_COMPACT_COMMON := flow/compact/settings.tcl $(PNR_COMMON)
+PNR_COMPACT_COMMON := flow/compact/settings.tcl flow/compact/load.tcl $(PNR_COMMON)
 PNR_VIEWS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(PNR_PLATFORM)/setRC.tcl $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -117,7 +117,8 @@ $(PNR_CI_DIR)/placed.def $(PNR_CI_DIR)/placed.v: $(PNR_CI_DIR)/placed.odb
 # The same netlist laid out on its own outline, from flow/compact.
 pnr_compact_inputs_1_floorplan = $(pnr_inputs_1_floorplan)
 pnr_compact_inputs_2_pins = flow/compact/pin_order.tcl flow/pin_order.tcl
-pnr_compact_inputs_5_global = flow/compact/scan_stitch.tcl flow/scan_stitch.tcl flow/compact/regions.tcl
+pnr_compact_inputs_5_global = flow/compact/scan_stitch.tcl flow/scan_stitch.tcl flow/compact/regions.tcl \
+	flow/compact/port_stages.tcl
 pnr_compact_inputs_6_place = flow/compact/spares.tcl
 pnr_compact_inputs_7_cts = $(PNR_REPORTING)
 pnr_compact_inputs_8_groute = $(PNR_REPORTING)
