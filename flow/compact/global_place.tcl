@@ -30,14 +30,18 @@ global_placement -density $place_density
 
 # REGIONS RELEASED
 # Timing-driven placement adds buffers that join no region, and the placer
-# keeps them out of every region's box, so the regions go before it. Cells
-# go on from where the regions put them.
+# keeps them out of every region's box, so the regions go before it, but for
+# the port stages' small ones. Cells go on from where the regions put them.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-  odb::dbGroup_destroy $group
+  if {[$group getName] ni $pin_stage_regions} {
+    odb::dbGroup_destroy $group
+  }
 }
 foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+  if {[$region getName] ni $pin_stage_regions} {
+    odb::dbRegion_destroy $region
+  }
 }
 
 # SCAN CHAINS

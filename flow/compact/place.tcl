@@ -7,6 +7,15 @@ set_dont_use $dont_use_cells
 set_wire_values
 estimate_parasitics -placement
 
+# PORT STAGE REGIONS RELEASED
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # PORT BUFFERS
 buffer_ports
 

@@ -86,6 +86,75 @@ set dbu [$block getDbUnitsPerMicron]
 set claimed {}
 set region_table {}
 
+# PORT STAGES
+# Each port's stage, taken from the netlist, goes first into a strip of rows
+# at its pins, with the logic in its fanin and any whole units named for it.
+# A strip is as deep as its cells fill to port_stage_density, and is cut out
+# of the boxes of the unit regions below.
+source $::env(FLOW_DIR)/port_stages.tcl
+
+proc box_minus {box cut} {
+  lassign $box x1 y1 x2 y2
+  lassign $cut cx1 cy1 cx2 cy2
+  if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+    return [list $box]
+  }
+  set pieces {}
+  if {$cy2 < $y2} {
+    lappend pieces [list $x1 $cy2 $x2 $y2]
+  }
+  if {$cy1 > $y1} {
+    lappend pieces [list $x1 $y1 $x2 $cy1]
+  }
+  set low [expr {max($y1, $cy1)}]
+  set high [expr {min($y2, $cy2)}]
+  if {$cx1 > $x1} {
+    lappend pieces [list $x1 $low $cx1 $high]
+  }
+  if {$cx2 < $x2} {
+    lappend pieces [list $cx2 $low $x2 $high]
+  }
+  return $pieces
+}
+
+set stages [port_stages $block]
+set stage_strips {}
+foreach {group span patterns} $port_stage_regions {
+  if {![dict exists $stages $group]} {
+    error "port group $group has no stage in the netlist"
+  }
+  set registers {}
+  foreach inst [dict values [dict get $stages $group]] {
+    if {![dict exists $claimed [$inst getId]]} {
+      dict set claimed [$inst getId] 1
+      lappend registers $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && ![dict exists $claimed [$inst getId]]} {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          dict set claimed [$inst getId] 1
+          lappend registers $inst
+          break
+        }
+      }
+    }
+  }
+  set members [concat $registers [fanin_logic $registers]]
+  lassign $span x1 y1 x2 depth_limit
+  set depth [expr {max(2 * $row_height, [cell_area $members] / $port_stage_density / ($x2 - $x1))}]
+  if {$depth > $depth_limit} {
+    error [format "stage of %s needs %.1f um of rows at its pins, more than the %.1f um there" $group $depth $depth_limit]
+  }
+  set strip [list $x1 $y1 $x2 [expr {$y1 + $depth}]]
+  lappend stage_strips $strip
+  set name "${group}_stage"
+  set absolute [list [core_box {*}$strip]]
+  make_region $name $absolute $members
+  lappend region_table [list $name [llength $members] [cell_area $members] $absolute]
+}
+
 # SRAM CAPTURE REGISTERS
 # Registers that an SRAM's data outputs load directly.
 proc capture_registers {macro} {
@@ -259,6 +328,9 @@ foreach {name boxes patterns} $regions {
     error "region $name takes no register"
   }
   set members [concat $registers [fanin_logic $registers]]
+  foreach strip $stage_strips {
+    set boxes [concat {*}[lmap box $boxes {box_minus $box $strip}]]
+  }
   set absolute [lmap box $boxes {core_box {*}$box}]
   make_region $name $absolute $members
   lappend region_table [list $name [llength $members] [cell_area $members] $absolute]

@@ -4,6 +4,10 @@ source [file dirname [file normalize [info script]]]/../settings.tcl
 set base_period 8.3333                  ;# 120 MHz sign-off clock
 set repair_period 8.2                   ;# setup repaired to at least 0.10 ns at 8.3333 ns
 
+# PARASITICS
+# The typical corner takes the extracted capacitance as it stands.
+set rc_corner_scale {slow 1.12 fast 0.88 typ 1.0}
+
 # FLOORPLAN
 # The outline is set in sites and rows: die 2,509.92 x 1,576.26 um (3,956,296 um2, 1.592:1).
 set core_sites 5187
@@ -17,6 +21,12 @@ set reorder_lift 60.0                   ;# cp routes under the reorder SRAM
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+# The sign-off allows 150 ps of clock-pin slew at the typical corner.
+set cts_cluster_diameter 100.0          ;# um, smaller than the reorder SRAM's height
+set clock_slew_target 0.130             ;# ns at the typical corner
+set clock_slew_buffer sg13g2_buf_4
 
 # REGIONS
 # Registers by unit or register stage, with one or more boxes in core
@@ -32,9 +42,26 @@ set regions {
     {u_staging.state_* u_staging.look_* u_staging.update_* u_staging.pending_* u_staging.push_*
      u_staging.complete_room* u_staging.drop_room* u_staging.event_* u_staging.track_*
      u_reorder.drop_* u_reorder.idle_* u_reorder.push_a_*}
+  detect  {{1160 150 1789 486}}
+    {u_stream_detect.*}
   control {{1789 1000 2489.76 1067} {1909 1075 2067 1314} {1893 1314 2489.76 1400}}
     {u_prefetch_issue.* u_reorder.* u_free_list.*}
 }
+
+# PORT STAGES
+# Rows at each port group's pins (x1 y1 x2 and the deepest strip, um in core
+# coordinates) and the whole units that go with the stage. The issuer can't be
+# split at its mc stage, so it comes whole, with the free list's pop queue.
+# These regions stay through the timing-driven placement and go before repair.
+set port_stage_density 0.5
+set port_stage_regions {
+  hc {80 15 520 150}  {}
+  hd {680 15 1070 150} {}
+  mc {1160 15 1789 300}
+    {u_prefetch_issue.* u_free_list.entry_valid* u_free_list.queue_entry* u_free_list.occupancy*}
+  cp {1930 15 2470 36}  {}
+}
+set pin_stage_regions {hc_stage hd_stage mc_stage cp_stage}
 
 # SPARE CELLS
 # One cluster: gates held with their inputs tied, and flops left to the clock

@@ -3,7 +3,8 @@
 # band, the field and the pair channels. Gates are held with every input on
 # the cluster's low tie. Flops stay free, because a held flop stops the tree
 # builder: their clock is clk_core, D is tied low and RESET_B high, and they
-# are in no scan chain.
+# are in no scan chain. The tie nets are held too, so that repair puts no
+# buffer between a tie and a spare input.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -95,6 +96,9 @@ foreach point $points {
       set spare_area [expr {$spare_area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
       incr spare_count
     }
+  }
+  foreach net [dict values $ties] {
+    $net setDoNotTouch 1
   }
   incr index
 }
