@@ -41,14 +41,14 @@ FLOORPLAN_COMPACT_LOG ?= $(dir $(FLOORPLAN_COMPACT_DEF))check_floorplan.log
 FLOORPLAN_COMPACT_BAD_DIR ?= $(dir $(FLOORPLAN_COMPACT_DEF))check_floorplan_bad
 FLOORPLAN_STAGE ?= $(if $(filter placed.def 5_global.def,$(notdir $(FLOORPLAN_COMPACT_DEF))),placed,final)
 
-# $(call floorplan_compact,LOG,EDIT)
-floorplan_compact = PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) FLOORPLAN_DEF=$(FLOORPLAN_COMPACT_DEF) \
+# $(call floorplan_compact,LOG,EDIT[,DEF,STAGE])
+floorplan_compact = PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) FLOORPLAN_DEF=$(or $3,$(FLOORPLAN_COMPACT_DEF)) \
 	FLOORPLAN_SETTINGS=$(FLOORPLAN_COMPACT_SETTINGS) FLOORPLAN_PIN_ORDER=$(FLOORPLAN_COMPACT_PIN_ORDER) \
-	FLOORPLAN_STAGE=$(FLOORPLAN_STAGE) FLOORPLAN_EDIT=$2 \
+	FLOORPLAN_STAGE=$(or $4,$(FLOORPLAN_STAGE)) FLOORPLAN_EDIT=$2 \
 	$(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $1 2>&1
 floorplan_lines = grep -v -e '^\[INFO' -e '^  skip ' $1
 
-.PHONY: check-floorplan-compact check-floorplan-compact-fails
+.PHONY: check-floorplan-compact check-floorplan-compact-fails check-floorplan-compact-release12
 
 check-floorplan-compact: $(FLOORPLAN_COMPACT_DEF)
 	@mkdir -p $(dir $(FLOORPLAN_COMPACT_LOG))
@@ -87,7 +87,52 @@ check-floorplan-compact-fails: $(FLOORPLAN_COMPACT_DEF)
 	$(call floorplan_refusal,compact_spare_input_open,spares,spare_03_nand2_2_0/A is not on a tie net of spare_03)
 	$(call floorplan_refusal,compact_spare_clock_tied,spares,spare_05_dfrbp_1_0/CLK is on the tie spare_05_tie_low)
 	$(call floorplan_refusal,compact_spares_removed,spares,no spare cell named spare_NN_)
+	$(call floorplan_refusal,compact_port_stage_moved,ports,um from the nearest hd pin (reach 150 um))
+	$(call floorplan_refusal,compact_spare_tie_buffered,spares,spare_07_dfrbp_1_1/D reaches its tie through 1 buffers)
 	@echo "check-floorplan-compact-fails: every case refused for its own reason"
+
+# RELEASE 1.2 LAYOUT
+# Release 1.2's derivative, laid out again from commit ef96567 on the current
+# synthesis netlist, must be refused on the ports item with its mc stage far
+# from the mc pins. Its other failed items are listed but not required. The
+# sources are unpacked without a work tree, and the layout is built in their
+# own build folder. A listing of the sources' checksums is compared before
+# the folder is reused, so a second call goes straight to the check. BUILD is
+# given to the inner make so that no build folder from this make's command
+# line reaches it.
+RELEASE12_COMMIT := ef96567
+RELEASE12_DIR := $(BUILD)/release12
+RELEASE12_SRC := $(RELEASE12_DIR)/src
+RELEASE12_DEF := $(RELEASE12_SRC)/build/compact/final.def
+
+check-floorplan-compact-release12: $(BUILD)/synth/$(TOP).v
+	@commit=$$(git rev-parse --verify --quiet $(RELEASE12_COMMIT)^{commit}) \
+		|| { echo "check-floorplan-compact-release12: commit $(RELEASE12_COMMIT) is not in this repository"; exit 1; }; \
+	if [ "$$(head -n 1 $(RELEASE12_DIR)/source.sha256 2>/dev/null)" = "commit $$commit" ] \
+	   && tail -n +2 $(RELEASE12_DIR)/source.sha256 | (cd $(RELEASE12_SRC) && sha256sum --check --quiet --strict); then \
+	  echo "release12: sources of $$commit in $(RELEASE12_SRC)"; \
+	else \
+	  echo "release12: unpacking $$commit into $(RELEASE12_SRC)"; \
+	  rm -rf $(RELEASE12_SRC) $(RELEASE12_DIR)/source.sha256 && mkdir -p $(RELEASE12_SRC) \
+	  && git archive $$commit | tar -x -C $(RELEASE12_SRC) \
+	  && { echo "commit $$commit"; git ls-tree -r -z --name-only $$commit | (cd $(RELEASE12_SRC) && xargs -0 sha256sum); } \
+	     > $(RELEASE12_DIR)/source.sha256.new \
+	  && mv $(RELEASE12_DIR)/source.sha256.new $(RELEASE12_DIR)/source.sha256 || exit 1; \
+	fi
+	$(MAKE) -C $(RELEASE12_SRC) compact-final BUILD=build PNR_NETLIST=$(abspath $(BUILD)/synth/$(TOP).v) PNR_THREADS=$(PNR_THREADS)
+	@status=0; $(call floorplan_compact,$(RELEASE12_DIR)/check_floorplan.log,,$(RELEASE12_DEF),final) || status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	  echo "check-floorplan-compact-release12: the check ended with status $$status, not 1"; \
+	  $(call floorplan_lines,$(RELEASE12_DIR)/check_floorplan.log) | tail -n 20; exit 1; \
+	fi
+	@grep -q '^FAIL ports:' $(RELEASE12_DIR)/check_floorplan.log \
+		&& awk '$$1 == "mc" && $$4 > 0 { found = 1 } END { exit !found }' $(RELEASE12_DIR)/check_floorplan.log \
+		|| { echo "check-floorplan-compact-release12: the layout was not refused for its mc stage"; \
+		     $(call floorplan_lines,$(RELEASE12_DIR)/check_floorplan.log); exit 1; }
+	@grep -E '^(group |(hc|hd|mc|cp) )' $(RELEASE12_DIR)/check_floorplan.log
+	@grep '^FAIL' $(RELEASE12_DIR)/check_floorplan.log
+	@grep '^  mc: ' $(RELEASE12_DIR)/check_floorplan.log | head -n 2
+	@echo "check-floorplan-compact-release12: release 1.2's layout refused on its mc stage"
 
 # The routed layout with its cells coloured by unit; LAYOUT_DEF=$(BUILD)/eco/final.def
 # draws the ECO database. Highlights and labels need the GUI, run offscreen.

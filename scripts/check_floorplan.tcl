@@ -38,6 +38,7 @@ if {[info exists core_sites]} {
   set die_aspect_high 1.65
   set macro_orientations {RM_IHPSG13_1P_512x64* {R0 MX} RM_IHPSG13_2P_512x32* MX * R0}
   set east_macros {RM_IHPSG13_2P_512x32* RM_IHPSG13_1P_256x48* RM_IHPSG13_2P_512x16*}
+  set port_stage_reach 150.0            ;# um, the stage sits in the rows at its pins
   set start_report [expr {[info exists ::env(FLOORPLAN_START_REPORT)] ? $::env(FLOORPLAN_START_REPORT)
                           : "[file dirname $def_file]/reports/1_floorplan.rpt"}]
 }
@@ -424,12 +425,104 @@ foreach macro $macros {
 }
 verdict macros $misses "[llength $macros] SRAMs, $pairs facing bank pairs[expr {$flush > 0 ? ", $flush flush with the east core edge" : ""}]"
 
+# PORT STAGES
+# The registers and clock gates of each port's stage are taken from the
+# netlist as the flow takes them. Each must have its centre within the reach
+# (Manhattan) of the nearest pin centre of its own port group.
+set stages {}
+if {[info exists core_sites]} {
+  set misses {}
+  set stage_error [catch {
+    source $root/flow/compact/port_stages.tcl
+    set stages [port_stages $block]
+  } message]
+  if {$stage_error} {
+    lappend misses "the port stages cannot be read: $message"
+  }
+
+  set groups {}
+  if {!$stage_error} {
+    foreach {group first last pins} $south_pins {
+      lappend groups $group
+    }
+  }
+  foreach group [dict keys $stages] {
+    if {[lsearch -exact $groups $group] < 0} {
+      lappend groups $group
+    }
+  }
+  set group_pins {}
+  foreach bterm [$block getBTerms] {
+    set group [lindex [split [$bterm getName] _] 0]
+    set pin [pin_center [$bterm getName]]
+    if {[lsearch -exact $groups $group] >= 0 && $pin ne {}} {
+      dict lappend group_pins $group [lrange $pin 4 5]
+    }
+  }
+
+  set reach [expr {$port_stage_reach * $dbu}]
+  set judged 0
+  puts [format "%-6s %9s %6s %13s %12s  %s" group registers gates "beyond reach" "farthest um" "farthest member"]
+  foreach group $groups {
+    if {![dict exists $group_pins $group]} {
+      lappend misses "$group: no pin of the group is in the layout"
+      continue
+    }
+    if {![dict exists $stages $group] || [dict size [dict get $stages $group]] == 0} {
+      lappend misses "$group: the netlist gives no register or clock gate in the stage"
+      puts [format "%-6s %9d %6d" $group 0 0]
+      continue
+    }
+    set registers 0
+    set gates 0
+    set distances {}
+    dict for {name inst} [dict get $stages $group] {
+      if {[$inst findITerm GATE] ne "NULL"} {
+        incr gates
+      } else {
+        incr registers
+      }
+      if {![$inst isPlaced]} {
+        lappend misses "$group: $name is not placed"
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set nearest {}
+      foreach pin [dict get $group_pins $group] {
+        set distance [expr {abs($x - [lindex $pin 0]) + abs($y - [lindex $pin 1])}]
+        if {$nearest eq {} || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend distances [list $name $nearest]
+    }
+    set distances [lsort -real -decreasing -index 1 $distances]
+    set beyond 0
+    foreach entry $distances {
+      lassign $entry name distance
+      if {$distance > $reach} {
+        incr beyond
+        lappend misses [format "%s: %s is %.0f um from the nearest %s pin (reach %g um)" \
+                          $group $name [microns $distance] $group $port_stage_reach]
+      }
+    }
+    lassign [lindex $distances 0] farthest_name farthest
+    puts [format "%-6s %9d %6d %13d %12.1f  %s" $group $registers $gates $beyond \
+            [expr {$farthest eq {} ? 0.0 : [microns $farthest]}] $farthest_name]
+    incr judged
+  }
+  verdict ports $misses [format "the stages of %d port groups within %g um of their own pins" $judged $port_stage_reach]
+}
+
 # REGISTER PLACEMENT
 # The regions are released before the timing-driven placement, so the DEF
 # holds none, and the registers are judged against the settings' boxes. The
-# registers are claimed in the order the flow builds its regions: each bank
-# wrapper's registers and every SRAM's capture registers first, then each
-# region of the settings in turn.
+# registers are claimed in the order the flow builds its regions: the port
+# stages with the units named for them first, then each bank wrapper's
+# registers and every SRAM's capture registers, then each region of the
+# settings in turn.
 proc is_register {inst} {
   return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"}]
 }
@@ -455,6 +548,24 @@ proc capture_registers {macro} {
   return [dict values $found]
 }
 
+proc claim_registers {patterns} {
+  global registers claimed
+  set found {}
+  foreach inst $registers {
+    if {[dict exists $claimed [$inst getId]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set claimed [$inst getId] 1
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
 if {[info exists regions]} {
   set registers {}
   foreach inst $cells {
@@ -463,6 +574,28 @@ if {[info exists regions]} {
     }
   }
   set claimed {}
+
+  # Port stages
+  # Stage members are judged by the ports item. The units named for a stage
+  # form a region over the deepest strip the flow may give it.
+  dict for {group members} $stages {
+    foreach inst [dict values $members] {
+      dict set claimed [$inst getId] 1
+    }
+  }
+  set stage_regions {}
+  if {[info exists port_stage_regions]} {
+    foreach {group span patterns} $port_stage_regions {
+      lassign $span x1 y1 x2 depth
+      if {[llength $patterns] > 0} {
+        lappend stage_regions ${group}_stage [list [list $x1 $y1 $x2 [expr {$y1 + $depth}]]] $patterns
+      }
+    }
+  }
+  set region_registers {}
+  foreach {name boxes patterns} $stage_regions {
+    dict set region_registers $name [claim_registers $patterns]
+  }
   foreach bank $banks {
     set at [string first .u_sram. [$bank getName]]
     if {$at < 0} {
@@ -525,10 +658,13 @@ if {[info exists regions]} {
                               $capture_count [llength $macros] $capture_reach]
 
   # Regions of the settings
+  foreach {name boxes patterns} $regions {
+    dict set region_registers $name [claim_registers $patterns]
+  }
   set misses {}
   set margin [expr {$region_margin * $dbu}]
   puts [format "%-10s %9s %8s %14s %12s" region registers inside [format "within %g um" $region_margin] "farthest um"]
-  foreach {name boxes patterns} $regions {
+  foreach {name boxes patterns} [concat $stage_regions $regions] {
     set absolute [lmap box $boxes {
       lassign $box x1 y1 x2 y2
       list [expr {[$core xMin] + $x1 * $dbu}] [expr {[$core yMin] + $y1 * $dbu}] \
@@ -538,21 +674,7 @@ if {[info exists regions]} {
     set inside 0
     set near 0
     set farthest 0.0
-    foreach inst $registers {
-      if {[dict exists $claimed [$inst getId]]} {
-        continue
-      }
-      set matched 0
-      foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]]} {
-          set matched 1
-          break
-        }
-      }
-      if {!$matched} {
-        continue
-      }
-      dict set claimed [$inst getId] 1
+    foreach inst [dict get $region_registers $name] {
       incr count
       lassign [centre $inst] x y
       set distance {}
@@ -584,7 +706,7 @@ if {[info exists regions]} {
     }
   }
   verdict regions $misses [format "%d regions keep at least %g%% of their registers within %g um of their boxes" \
-                             [expr {[llength $regions] / 3}] $region_share $region_margin]
+                             [expr {([llength $stage_regions] + [llength $regions]) / 3}] $region_share $region_margin]
 }
 
 # SCAN CHAINS
@@ -741,11 +863,11 @@ if {[dict size $chained] != [llength $scan_flops]} {
 verdict scan $misses "$chain_count chains of [join $lengths {, }] flops"
 
 # SPARE CELLS
-# Every cluster holds the settings' mix and its two ties. Gate inputs sit on
-# the cluster's own tie nets. Flops take the clock from the clock tree, D low
-# and RESET_B high, and are in no chain. Flops are not held in the flow, so
-# timing repair may put a buffer between a tie and a flop, which still holds
-# the pin and is counted.
+# Every cluster holds the settings' mix and its two ties. Every spare input
+# but a flop's clock sits directly on the cluster's own tie nets, flops with
+# D low and RESET_B high. Flops take the clock from the clock tree and are in
+# no chain. The flow holds the tie nets, so a buffer between a tie and a spare
+# input is a miss.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -892,8 +1014,16 @@ if {[info exists spare_mix]} {
         set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
         if {[$inst findITerm CLK] eq "NULL"} {
           foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [tie_depth $iterm $low] != 0 && [tie_depth $iterm $high] != 0} {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set depths [lsort -integer [list [tie_depth $iterm $low] [tie_depth $iterm $high]]]
+            set depth [expr {[lindex $depths 0] >= 0 ? [lindex $depths 0] : [lindex $depths 1]}]
+            if {$depth < 0} {
               lappend misses "$name/[[$iterm getMTerm] getName] is not on a tie net of $cluster"
+            } elseif {$depth > 0} {
+              lappend misses "$name/[[$iterm getMTerm] getName] reaches its tie through $depth buffers"
+              incr buffered
             }
           }
           continue
@@ -911,6 +1041,7 @@ if {[info exists spare_mix]} {
           if {$depth < 0} {
             lappend misses "$name/$pin is not tied [expr {$pin eq "RESET_B" ? "high" : "low"}] by $cluster"
           } elseif {$depth > 0} {
+            lappend misses "$name/$pin reaches its tie through $depth buffers"
             incr buffered
           }
         }
@@ -955,7 +1086,7 @@ if {[info exists spare_mix]} {
       set standard_area [expr {$standard_area + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
     if {[dict size $clusters] > 0} {
-      puts "spares: $buffered flop pins are tied through a buffer"
+      puts "spares: $buffered spare inputs reach their tie through buffers"
       puts "spares: the DEF carries no dont_touch, so the hold on the spare gates was not checked"
     }
     verdict spares $misses [format "%d clusters, %d cells of %.0f um2 (%.2f%% of the standard-cell area without fill), %s" \
