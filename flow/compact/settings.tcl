@@ -30,7 +30,10 @@ set clock_slew_buffer sg13g2_buf_4
 
 # REGIONS
 # Registers by unit or register stage, with one or more boxes in core
-# coordinates (um) each. Logic in their fanin goes with them.
+# coordinates (um) each. Logic in their fanin goes with them. The stream
+# detector lost its rows in the band to the issuer, so it takes the rest of
+# the band above the issuer and the field's south-west corner, where the slot
+# logic has room to spare (41% in release 1.2).
 set regions {
   front   {{0 15 560 380}}
     {u_cmd_front.* u_reset_sync.*}
@@ -38,11 +41,11 @@ set regions {
     {u_reorder.gen_fifo* u_reorder.hd_* u_reorder.pipe_* u_reorder.readback_* u_staging.rel_data*}
   map     {{560 290 815 380} {815 290 1150 486}}
     {u_geom_map.*}
-  slot    {{1789 315 2489.76 1000}}
+  slot    {{2110 315 2489.76 1000} {1789 700 2110 1000}}
     {u_staging.state_* u_staging.look_* u_staging.update_* u_staging.pending_* u_staging.push_*
      u_staging.complete_room* u_staging.drop_room* u_staging.event_* u_staging.track_*
      u_reorder.drop_* u_reorder.idle_* u_reorder.push_a_*}
-  detect  {{1160 150 1789 486}}
+  detect  {{1160 150 1789 486} {1789 315 2110 700}}
     {u_stream_detect.*}
   control {{1789 1000 2489.76 1067} {1909 1075 2067 1314} {1893 1314 2489.76 1400}}
     {u_prefetch_issue.* u_reorder.* u_free_list.*}
@@ -58,7 +61,7 @@ set port_stage_regions {
   hc {80 15 520 150}  {}
   hd {680 15 1070 150} {}
   mc {1160 15 1789 300}
-    {u_prefetch_issue.* u_free_list.entry_valid* u_free_list.queue_entry* u_free_list.occupancy*}
+    {u_prefetch_issue.* u_free_list.entry_valid* u_free_list.queue_entry*}
   cp {1930 15 2470 36}  {}
 }
 set pin_stage_regions {hc_stage hd_stage mc_stage cp_stage}
