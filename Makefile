@@ -8,7 +8,7 @@ ECO130_CONFIG := signoff/$(TOP)_eco130.toml
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 JOBS    ?= 8
 
-.PHONY: all help bench mutants function early signoff signoff-scripts signoff-eco signoff-scripts-eco \
+.PHONY: all help bench mutants function early signoff signoff-slots-fails signoff-scripts signoff-eco signoff-scripts-eco \
 	signoff-eco130 signoff-scripts-eco130 signoff-compact signoff-scripts-compact signoff-databases ci clean
 
 all: place
@@ -51,6 +51,7 @@ include scripts/checks.mk
 include scripts/check_views.mk
 include scripts/early.mk
 include scripts/budget.mk
+include scripts/crossing.mk
 
 # SIGN-OFF GROUPS
 bench:
@@ -73,32 +74,57 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := base eco eco130 compact
 SIGNOFF_SHARE ?= 4
 
+# Levels go side by side as far as the memory available at the start allows,
+# counted from each level's measured peak in SIGNOFF_MEMORY with a margin, and
+# as far as the cores allow at SIGNOFF_SHARE threads each. Four side by side
+# filled a 47 GB machine once, and the kernel stopped two of them.
+SIGNOFF_MEMORY := scripts/signoff_memory.txt
+SIGNOFF_PEAKS := $(BUILD)/signoff/memory
+signoff_slots = $(PYTHON) scripts/signoff_slots.py --peaks $(SIGNOFF_MEMORY) --threads $(SIGNOFF_SHARE) --cores $$(nproc)
+signoff_run = $(PYTHON) scripts/peak_memory.py --out $(SIGNOFF_PEAKS)/$1.txt -- signoff run $2 -j $(JOBS) $(SIGNOFF_FLAGS)
+
 signoff:
 	$(MAKE) signoff-databases
-	$(MAKE) -j $(words $(SIGNOFF_LEVELS)) --output-sync=line JOBS=$(SIGNOFF_SHARE) \
-		$(SIGNOFF_LEVELS:%=signoff-level-%)
+	@slots=$$($(signoff_slots) $(SIGNOFF_LEVELS)) || exit 1; \
+	echo "signoff: $$slots of $(words $(SIGNOFF_LEVELS)) levels side by side at $(SIGNOFF_SHARE) threads each"; \
+	$(MAKE) -j $$slots --output-sync=line JOBS=$(SIGNOFF_SHARE) $(SIGNOFF_LEVELS:%=signoff-level-%)
+
+# The level count must stop on an unreadable memory table or a level without
+# a measured peak.
+signoff-slots-fails:
+	@if $(PYTHON) scripts/signoff_slots.py --peaks $(SIGNOFF_MEMORY) --threads $(SIGNOFF_SHARE) --cores 16 \
+	    --meminfo tests/cases/meminfo_unparsed.txt $(SIGNOFF_LEVELS) 2> $(BUILD)/signoff_slots_bad.log; then \
+	  echo "signoff-slots-fails: tests/cases/meminfo_unparsed.txt was accepted"; exit 1; fi
+	@grep -q 'meminfo_unparsed.txt: unparsed line: MemAvailable' $(BUILD)/signoff_slots_bad.log \
+		|| { cat $(BUILD)/signoff_slots_bad.log; exit 1; }
+	@if $(PYTHON) scripts/signoff_slots.py --peaks $(SIGNOFF_MEMORY) --threads $(SIGNOFF_SHARE) --cores 16 \
+	    $(SIGNOFF_LEVELS) unmeasured 2> $(BUILD)/signoff_slots_bad.log; then \
+	  echo "signoff-slots-fails: a level without a measured peak was accepted"; exit 1; fi
+	@grep -q 'no measured peak for level unmeasured' $(BUILD)/signoff_slots_bad.log \
+		|| { cat $(BUILD)/signoff_slots_bad.log; exit 1; }
+	@echo "signoff-slots-fails: both bad inputs refused"
 
 signoff-databases: final eco eco130 compact-final $(CLOCK_BASE_TABLE)
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
 signoff-level-base:
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,base,$(CONFIG))
 	$(MAKE) signoff-scripts
 	$(MAKE) views-base check-views
 
 signoff-level-eco:
-	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,eco,$(ECO_CONFIG))
 	$(MAKE) signoff-scripts-eco
 	$(MAKE) views-eco check-views-eco
 
 signoff-level-eco130:
-	signoff run $(ECO130_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,eco130,$(ECO130_CONFIG))
 	$(MAKE) signoff-scripts-eco130
 	$(MAKE) views-eco130 check-views-eco130
 
 signoff-level-compact:
-	signoff run $(COMPACT_CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+	$(call signoff_run,compact,$(COMPACT_CONFIG))
 	$(MAKE) signoff-scripts-compact
 	$(MAKE) views-compact check-views-compact
 
@@ -130,14 +156,16 @@ signoff-scripts-eco130: eco130
 	$(MAKE) eco-changes ECO_DEF=$(BUILD)/eco130/final.def ECO_CHANGES_DIR=$(BUILD)/eco130_changes \
 		ECO_ROUND_DEFS="$(ECO_ROUNDS:%=$(BUILD)/eco/round%/final.def) $(ECO130_ROUNDS:%=$(BUILD)/eco130/round%/final.def)"
 
-# The compact derivative: its own floorplan check with the bad cases, the
-# clock tree on its own, scan shift with the spare flops skipped, and the
-# floorplan areas' density and overflow
+# The compact derivative: its own floorplan check with the bad cases and
+# release 1.2's layout, the clock tree on its own, scan shift with the spare
+# flops skipped, the floorplan areas' density and overflow, and the
+# connections between the issuer and the control SRAMs
 signoff-scripts-compact: compact-final
-	$(MAKE) check-floorplan-compact check-floorplan-compact-fails
+	$(MAKE) check-floorplan-compact check-floorplan-compact-fails check-floorplan-compact-release12
 	$(MAKE) clock-report CLOCK_DEF=$(PNR_COMPACT_DIR)/final.def CLOCK_DIR=$(PNR_COMPACT_DIR)/clock CLOCK_BASE=
 	$(MAKE) scan-shift-compact
 	$(MAKE) floorplan-budget floorplan-budget-fails
+	$(MAKE) crossing-paths-compact-fails crossing-issuer-compact
 
 # The base's clock report goes to a folder of its own, because the table in
 # build/pnr/clock is what the ECO levels read meanwhile.

@@ -55,6 +55,9 @@ step xcheck-bad-input make xcheck-fails
 step eco-changes-bad-input make eco-changes-fails
 step eco-endpoints-bad-input make eco-endpoints-fails
 
+# SIGN-OFF SCHEDULING
+step signoff-slots-bad-input make signoff-slots-fails
+
 if [ -n "$failures" ]; then
   echo "failed steps:$failures"
 fi
