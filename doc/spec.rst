@@ -705,15 +705,71 @@ Cell area
    each) take about 22,000 um2 of their banks' own cells at placement and
    about 30,000 um2 routed, under 55%.
 
+Port stages
+   Every port is registered at its pins. A port's stage is taken from the
+   netlist: every register and clock gate that an input reaches through logic
+   in one cycle, with the registers behind such a gate, and every register in
+   an output's fanin, with the gate that clocks it. For ``mc_ready`` that is
+   the issuer's head and skid registers and both their clock gates; for
+   ``hd_ready`` the reorder's output registers, read pointer, readback flag
+   and output gate. Each stage and the logic in its fanin is placed first, in
+   a strip of rows at its pins as deep as its cells fill to 50%, and the strip
+   is cut out of the unit region it lies in. The strips stay through the
+   timing-driven placement, which would draw a stage back towards its logic,
+   and go before repair. The floorplan check takes the same stages from the
+   layout and holds every member within 150 um of its own pins.
+
+   The issuer can't be split at its mc stage: ``emit`` combines the stage's
+   ``skid_valid`` with the issuer's slot and group registers and the free
+   list's ``fl_valid``, and drives the stage's fills and clock gates,
+   ``fl_pop`` and the issuer's state. So the issuer goes whole into the mc
+   strip with the free list's four-entry pop queue (``entry_valid`` and the
+   queue's slots). The queue's occupancy count stays with the free list: it
+   sets the SRAM's read enable, so at the strip it would make a round trip
+   from the read pointer through the strip back to the SRAM. Between the
+   strip and the free list and stripe table only register-to-register,
+   register-to-SRAM and register-to-logic connections cross, each with over
+   1.3 ns of slack (run compact-08).
+
+.. list-table:: Port stage strips (run compact-08)
+   :header-rows: 1
+
+   * - Strip
+     - Stage and units
+     - Box (um, core)
+     - Cells
+     - Cell area
+   * - hc_stage
+     - hc inputs' registers and hc_ready's fanin
+     - 80-520, 15-76
+     - 551
+     - 13,490 um2
+   * - hd_stage
+     - hd outputs' registers, read pointer, readback flag and output gate
+     - 680-1,070, 15-96
+     - 1,144
+     - 15,847 um2
+   * - mc_stage
+     - issuer whole with the mc stage, free list pop queue
+     - 1,160-1,789, 15-143
+     - 1,525
+     - 40,305 um2
+   * - cp_stage
+     - cp pin registers, in the passage under the reorder SRAM
+     - 1,930-2,470, 15-34
+     - 81
+     - 5,144 um2
+
 Regions
    Regions are taken from the data flow, per unit or register stage. A region
    holds the registers that its name patterns match and the logic in their
    fanin up to the registers before them. The placer closes a region's box to
    every cell outside it, and buffers added by timing-driven placement and by
-   repair join no region, so the regions guide the first global placement and
-   are released before the timing-driven one. Boxes are in core coordinates.
+   repair join no region, so the unit regions guide the first global
+   placement and are released before the timing-driven one. Boxes are in
+   core coordinates, less the port strips.
 
-.. list-table:: Compact placement regions
+.. list-table:: Compact placement regions (run compact-08)
    :header-rows: 1
 
    * - Region
@@ -724,30 +780,35 @@ Regions
    * - front
      - command front end, reset synchronizer (hc pins)
      - 0-560, 15-380
-     - 133,357 um2
-     - 65%
+     - 119,856 um2
+     - 68%
    * - output
-     - reorder output FIFO, hd registers and pipeline, release register (hd pins)
+     - reorder output FIFO and pipeline, release register (hd pins)
      - 560-1,150, 15-290
-     - 96,757 um2
-     - 60%
+     - 81,434 um2
+     - 62%
    * - map
      - mapper, next to the volume table's capture registers
      - 560-815, 290-380 and 815-1,150, 290-486
-     - 57,696 um2
+     - 57,660 um2
      - 65%
+   * - detect
+     - stream detector
+     - 1,160-1,789, 150-486 and 1,789-2,110, 315-700
+     - 180,293 um2
+     - 54%
    * - slot
      - staging slot state, lookups, push queue, room flags and the reorder's
        drop, idle and push registers
-     - 1,789-2,490, 315-1,000
-     - 198,697 um2
-     - 41%
+     - 2,110-2,490, 315-1,000 and 1,789-2,110, 700-1,000
+     - 198,611 um2
+     - 56%
    * - control
-     - issuer, reorder head, free list
+     - reorder head, free list
      - the field above the slot region, beside the free list and in the stripe
        channel
-     - 80,779 um2
-     - 59%
+     - 40,271 um2
+     - 30%
    * - pair (4)
      - both banks' capture and holding registers, the logic into the banks and
        the first release gate of each bit
@@ -762,11 +823,15 @@ Regions
      - 570 to 4,060 um2
      - 19 to 46%
 
-   The stream detector has no region. It fills the band between the output
-   region and the field, and its match-update loop stays inside it. The
-   reorder's slot-drop registers and the staging room flags are in the slot
-   region, so the base's worst paths (reorder ``drop_slot`` to staging
-   ``complete_room`` and ``drop_room``) stay inside it.
+   The stream detector had no region in release 1.2 and filled the band
+   between the output region and the field. With the issuer at the mc pins it
+   was pushed into the field and the slot logic north into the gap beside the
+   free list, whose vertical tracks then overflowed (run compact-07), so it
+   has a region of its own, in the band above the issuer and the field's
+   south-west corner, which the slot region gave up (41% dense in release
+   1.2). The reorder's slot-drop registers and the staging room flags stay in
+   the slot region, so the base's worst paths (reorder ``drop_slot`` to
+   staging ``complete_room`` and ``drop_room``) stay inside it.
 
 Spare cells
    Spare clusters stand on a grid of 12 by 8 points over the core (207.5 by
@@ -776,7 +841,8 @@ Spare cells
    ``mux2_1``, ``a21oi_2`` and ``xor2_1`` and two ``dfrbp_1`` flops (220 um2),
    with a high and a low tie cell. The 516 spare cells take 9,440 um2, 0.95%
    of the standard-cell area. They are added after scan stitching and repair, before
-   the clock tree. Gates are held with every input on the cluster's low tie.
+   the clock tree. Gates are held with every input on the cluster's low tie,
+   and the tie nets are held, so that repair adds no buffer on them.
    Flops are left free, because a held flop stops the tree builder: their
    clock is ``clk_core``, D is tied low and RESET_B high, and they are in no
    chain. Instances are named ``spare_NN_CELL_K`` with ties
@@ -789,6 +855,18 @@ Power, clock and scan
    Metal5 straps every 46 rows over the logic; the clock pin on the west edge,
    each SRAM's clock taken about 0.5 ns ahead of the flops at its pins; eight
    chains stitched by location after the first global placement.
+
+Clock slew
+   The sign-off holds every flop clock pin to 150 ps of slew at the typical
+   corner. The compact flow loads the typical corner too and holds the tree to
+   130 ps there after the tree, after the SRAM taps and after hold repair and
+   legalization. A leaf net over the target hands its far loads to a buffer
+   beside them, and the SRAM taps are then chosen again. The tree builder
+   clusters sinks within 100 um, less than the reorder SRAM's height, so that
+   no leaf spans the SRAM: in compact-05 a leaf above it also drove four cp
+   pin registers below it, and a router detour of that wire gave them 185 ps
+   (run compact-06). An SRAM's tap is chosen with its own load counted on the
+   tree net against the target.
 
 Setup margin
    The flow repairs setup at 8.2 ns, so that 0.13 ns stands over the
