@@ -435,3 +435,85 @@ plan and the limits:
        the level on the sign-off's slack alone.
      - run signoff-compact-01: the flow's 100 worst endpoints against the
        sign-off's (``make flow-endpoints-compact``)
+
+Review of the compact port stages
+---------------------------------
+
+After release 1.2 the requirements, the plan's sections on the derivative,
+runs compact-03 to compact-05, signoff-compact-01 and release-1.2, the
+compact flow's scripts, the floorplan check, the shared SDC and the RTL of
+the issuer, reorder, staging unit and free list were read again, with the
+sign-off command's help on its checks, timing and closing. No flow or
+sign-off was run for the review. The routing tracks across the mc crossing,
+the IR drop and the spares' tie fanout held. Five findings were taken into
+the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - PS-1
+     - high
+     - Splitting the issuer at its head stage leaves a combinational round
+       trip across the die: ``emit`` combines the stage's ``skid_valid`` with
+       the issuer's slot and group registers and the free list's
+       ``fl_valid``, and drives the stage's fills and clock gates as well as
+       ``fl_pop`` and the issuer's state. Compact-05 lost 0.37 ns of setup.
+     - Place the issuer whole beside the mc pins with the free list's pop
+       queue, so that only register-to-register or register-to-SRAM buses
+       cross, and list every connection that still crosses with its length
+       and slack.
+     - runs compact-07 and compact-08 (the occupancy count left with the
+       free list, which ended a read-pointer round trip), the crossing list
+       ``compact-08.crossing.tsv`` (``make crossing-issuer-compact``) and the
+       setup of run signoff-compact-03
+   * - PS-2
+     - medium
+     - Release 1.2 repaired hold at 0.10 ns, compact-05 raised the margin to
+       0.12 ns together with the stage region, and the cp passage grew from
+       11,091 to 15,370 um2, so neither effect on the cp clock slew was known.
+     - Keep the hold margin at 0.10 ns; trace the slew by building once with
+       each change alone.
+     - run compact-06: four builds, the slew only with both changes, from a
+       leaf spanning the reorder SRAM that the router took 1,273 um round on
+       Metal5
+   * - PS-3
+     - medium
+     - The sign-off judges clock-pin slew at the typical corner (150 ps),
+       which the compact flow doesn't load; a max transition in the shared
+       SDC would change the three frozen levels and the base's flow.
+     - Load the typical libraries in the compact flow, hold the tree to a
+       named target with margin after taps, hold repair and legalization, and
+       leave the shared SDC as it is.
+     - ``clock_slew_target`` (130 ps) and ``cts_cluster_diameter`` (100 um)
+       in run compact-08; the clocks check of run signoff-compact-03; the
+       three frozen databases rebuilt byte for byte in run release-1.2.1
+   * - PS-4
+     - medium
+     - Port stages taken from unit name patterns miss what a port reaches:
+       ``mc_ready`` also enables the head clock gate, ``hd_ready`` reaches
+       the reorder's read pointer, readback flag and output gate, and the
+       region script and the floorplan check skipped clock gates.
+     - Take each port stage from the netlist, build those regions first, and
+       have the floorplan check measure the same set against its pins.
+     - ``flow/compact/port_stages.tcl``, read by the flow and the floorplan
+       check; the check's ports item on run signoff-compact-03 and its
+       refusal of release 1.2's layout (``make
+       check-floorplan-compact-release12``: 144 mc members 1,381 to 1,726 um
+       from their pins)
+   * - PS-5
+     - low
+     - Repairing a tap net after its SRAM clock tap is hung moves the lead
+       just chosen; SRAM input hold is already the tightest (+0.074 ns at
+       bank 3 ``A_DIN[10]``, signoff-compact-01).
+     - Count the tap's load against the slew target when choosing it; if a
+       clock net is repaired after the taps, choose them again and measure
+       the leads and port register offsets before hold repair.
+     - the tap rounds in the clock-tree stage report of run compact-08 (one
+       round, no clock net repaired), the clock report's SRAM leads and the
+       hold of run signoff-compact-03

@@ -726,10 +726,12 @@ Port stages
    strip with the free list's four-entry pop queue (``entry_valid`` and the
    queue's slots). The queue's occupancy count stays with the free list: it
    sets the SRAM's read enable, so at the strip it would make a round trip
-   from the read pointer through the strip back to the SRAM. Between the
-   strip and the free list and stripe table only register-to-register,
-   register-to-SRAM and register-to-logic connections cross, each with over
-   1.3 ns of slack (run compact-08).
+   from the read pointer through the strip back to the SRAM. Every path
+   between the strip and the free list and stripe table starts and ends at a
+   register or SRAM pin; 18 of the 140 long connections leave the strip from
+   a gate that the strip shares with a north-east register (the reorder's
+   flush, the occupancy update, the request head), with over 1.3 ns of slack
+   (run compact-08).
 
 .. list-table:: Port stage strips (run compact-08)
    :header-rows: 1
