@@ -52,8 +52,8 @@ at the typical corner (run compact-06). Three layouts were built:
      - +0.072 ns (partial sign-off)
    * - Worst clock-pin slew, typical corner (flow)
      - 56.1 ps
-     - 56.1 ps
-     - 53.7 ps
+     - 64.7 ps
+     - 69.0 ps
    * - Floorplan check
      - regions not judged for the detector
      - fails regions (detector 60.4% within 100 um)
