@@ -484,8 +484,8 @@ nearest clusters lie 190 to 393 um apart). Each holds two ``nand2_2``, two
 ``nor2_2``, two ``inv_2``, a ``buf_2``, a ``mux2_1``, an ``a21oi_2``, an
 ``xor2_1`` and two ``dfrbp_1``, 516 cells and 9,440 um2 in all, with a high
 and a low tie cell. Gate inputs are on the cluster's low tie. The flops are
-clocked by ``clk_core`` on the tree, with D low (through a buffer) and
-RESET_B high, and are in no scan chain, so a change that uses one must also
+clocked by ``clk_core`` on the tree, with D low and RESET_B high straight
+from the cluster's tie cells, and are in no scan chain, so a change that uses one must also
 decide its scan. The spare cells are in the netlist views.
 
 Rebuilding
@@ -493,8 +493,10 @@ Rebuilding
 
 From a clean checkout, ``make signoff`` synthesizes, lays out the base, runs
 the ECO rounds of both grades and lays out the compact derivative, one after
-another, and then signs off the four levels side by side, each with its own
-checks and its views. The build repeats byte for byte at the pinned thread
+another, and then signs off the four levels, each with its own checks and its
+views. A level's sign-off run peaks at 16 to 18 GiB (``SIGNOFF_MEMORY``), so
+the levels go side by side only as far as the memory available at the start
+allows: two on a 47 GB machine, at 4 threads each. The build repeats byte for byte at the pinned thread
 count (runs route-02 and release-1.2). ``make final``, ``make eco``, ``make
 eco130``, ``make compact-final`` and the ``views-*`` targets build single
 parts, and ``make signoff-eco130`` and ``make signoff-compact`` sign off one

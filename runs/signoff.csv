@@ -16,20 +16,20 @@ viterbo_spe,timed_endpoints,39359
 viterbo_spe,wire_length_um,4.77318e+06
 viterbo_spe_compact,bench_cycles,24326
 viterbo_spe_compact,bench_host_beats_per_cycle,0.9995
-viterbo_spe_compact,cell_area_um2,994293
+viterbo_spe_compact,cell_area_um2,994262
 viterbo_spe_compact,core_area_um2,3.86804e+06
 viterbo_spe_compact,die_area_um2,3.95629e+06
 viterbo_spe_compact,die_aspect,1.59233
 viterbo_spe_compact,excepted_endpoints,4788
 viterbo_spe_compact,exceptions,6
-viterbo_spe_compact,hold_slack_ns,0.071688
+viterbo_spe_compact,hold_slack_ns,0.055808
 viterbo_spe_compact,max_delays_ns,24.1667
 viterbo_spe_compact,period_ns,8.3333
-viterbo_spe_compact,power_mw,65.9906
-viterbo_spe_compact,setup_slack_ns,0.840584
+viterbo_spe_compact,power_mw,65.9886
+viterbo_spe_compact,setup_slack_ns,0.496519
 viterbo_spe_compact,synth_cells,44649
 viterbo_spe_compact,timed_endpoints,39359
-viterbo_spe_compact,wire_length_um,4.82787e+06
+viterbo_spe_compact,wire_length_um,5.0584e+06
 viterbo_spe_eco,bench_cycles,24326
 viterbo_spe_eco,bench_host_beats_per_cycle,0.9995
 viterbo_spe_eco,cell_area_um2,987369

@@ -40,25 +40,31 @@ def main():
     parser.add_argument("--meminfo", default="/proc/meminfo")
     parser.add_argument("--threads", type=int, required=True, help="threads of each sign-off run")
     parser.add_argument("--cores", type=int, required=True)
-    parser.add_argument("--reserve", type=int, default=4096, help="MiB left to the rest of the machine")
+    parser.add_argument("--reserve", type=int, default=3072, help="MiB left to the rest of the machine")
     parser.add_argument("--margin", type=float, default=1.1, help="factor on the measured peaks")
     args = parser.parse_args()
 
     peaks = read_peaks(args.peaks)
-    largest = 0
+    measured = []
     for level in args.levels:
         if level not in peaks:
             fail(f"no measured peak for level {level} in {args.peaks}")
         threads, peak = peaks[level]
-        if threads != args.threads:
-            fail(f"the peak of {level} was measured at {threads} threads, not {args.threads}")
-        largest = max(largest, peak)
+        # a run with fewer threads runs fewer tools at once, so a peak taken at
+        # more threads bounds it; one taken at fewer does not
+        if threads < args.threads:
+            fail(f"the peak of {level} was measured at {threads} threads, fewer than {args.threads}")
+        measured.append(peak)
 
+    # the largest peaks together, as if they all fell at one moment
+    measured.sort(reverse=True)
     free = available_mib(args.meminfo) - args.reserve
-    by_memory = int(free // (largest * args.margin))
+    by_memory = 0
+    while by_memory < len(measured) and sum(measured[:by_memory + 1]) * args.margin <= free:
+        by_memory += 1
     by_cores = args.cores // args.threads
     slots = min(len(args.levels), by_memory, by_cores)
-    print(f"signoff_slots: {free} MiB free after a reserve of {args.reserve} MiB, largest level peak {largest} MiB "
+    print(f"signoff_slots: {free} MiB free after a reserve of {args.reserve} MiB; peaks {measured} MiB "
           f"x {args.margin}: {by_memory} by memory, {by_cores} by {args.cores} cores at {args.threads} threads",
           file=sys.stderr)
     if slots < 1:
