@@ -28,12 +28,13 @@ with the same pins:
      - signoff-eco130-01
    * - ``viterbo_spe_compact``, the netlist laid out again on 85% of the die
      - 120 MHz (8.3333 ns)
-     - signoff-compact-01
+     - signoff-compact-03
 
 All four come from the RTL of commit 9bccee8. The base and the 120 MHz
 database are those of the build of commit 68dd6fe, which later builds repeat
 byte for byte; the 130 MHz database is that of the build of commit 55bcb0e,
-and the compact derivative that of the build of commit ef96567.
+and the compact derivative that of the build of commit 7c70f4f (release
+1.2.1; release 1.2's derivative, built from ef96567, is superseded).
 Figures below name the run that gave them; the runs are recorded in ``runs/``.
 
 
@@ -329,10 +330,11 @@ views-compact`` build the views of each database into ``build/views/NAME``
 after that database's sign-off run, and ``make check-views``, ``make
 check-views-eco``, ``make check-views-eco130`` and ``make check-views-compact``
 hold them to the database. ``make signoff`` runs all eight. The compact
-derivative's Liberty models fail the check at the hold of ``mc_ready`` in the
-slow and typical corners (34.3 and 29.6 ps better than the database, over
-+25 ps; run signoff-compact-01): the chip should take that pin's hold from
-the flat database or add that margin. The SDC views of the 130 MHz database carry its port budgets in ns. Every view names the cell ``viterbo_spe``.
+derivative's Liberty models hold every port's setup and hold within 10 ps of
+the database at all three corners (run signoff-compact-03): slow -10.0 to
++3.5 ps, typical -6.1 to +2.8 ps, fast -4.2 to +2.9 ps of hold over 316
+ports. Release 1.2's models were 34.3 ps (slow) and 29.6 ps (typical)
+optimistic at ``mc_ready``, whose stage then stood 800 um from its pins. The SDC views of the 130 MHz database carry its port budgets in ns. Every view names the cell ``viterbo_spe``.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +436,7 @@ Compact derivative
 
 ``viterbo_spe_compact`` is the same netlist laid out again on a smaller
 outline for the next chip, at 120 MHz (8.3333 ns) with the 120 MHz port
-budgets (run signoff-compact-01). Function, ports, pin order and pin
+budgets (run signoff-compact-03). Function, ports, pin order and pin
 positions, clock, modes, scan chains and the interface rules above are those
 of the base.
 
@@ -443,21 +445,28 @@ of the base.
 * Pins: the base's positions, from x = 99.84 to 2,449.92 um on the south
   edge and y = 39.90 to 459.90 um on the west edge, on the same layers; the
   pin table ``viterbo_spe_compact_pins.csv`` lists them.
+* Port stages: every register and clock gate that a port reaches in one
+  cycle, and every register in an output's fanin, stands within 150 um of its
+  own pins (floorplan check; farthest hc 90, hd 60, mc 108, cp 64 um in run
+  compact-08).
 * Supplies: 41 VDD straps at x = 55.08 + 60k um and 42 VSS straps at
   x = 25.08 + 60k um on TopMetal1, 4 um wide over the core's height. The
-  static IR drop on the workload is 0.047% on VDD and 0.051% on VSS, and the
-  power 66.0 mW at the typical corner.
-* Clock tree: mean insertion 1.815 ns at the slow corner and 0.802 ns at the
-  fast one; the 400 port registers lie within 0.091 ns (slow) and 0.034 ns
+  static IR drop on the workload is 0.049% on either rail, and the power
+  66.0 mW at the typical corner.
+* Clock tree: mean insertion 1.740 ns at the slow corner and 0.776 ns at the
+  fast one; the 401 port registers lie within 0.070 ns (slow) and 0.042 ns
   (fast) of the mean, and the port budgets count from that mean. Each SRAM's
-  clock leads the flops at its pins by 0.42 to 0.64 ns at the slow corner
-  (clock report of run signoff-compact-01).
-* Timing: setup +0.841 ns at the slow corner, hold +0.072 ns at the fast
-  one.
+  clock leads the flops at its pins by 0.47 to 0.60 ns at the slow corner.
+  The worst flop clock-pin slew is 51.1 ps at the typical corner (clock
+  report and clocks check of run signoff-compact-03).
+* Timing: setup +0.497 ns at the slow corner, hold +0.056 ns at the fast one
+  (bank 3 ``A_DIN[2]``). The worst port endpoints are +1.424 ns of setup
+  (``hc_valid``) and +0.093 ns of hold (``cp_tag[11]``).
 
-Worst port slack of the derivative inside the block, functional mode (ns,
-from the sign-off run's endpoint table; mc_ready is the worst start of no
-hold endpoint, so its hold is not listed there):
+Worst port slack of the derivative inside the block, functional mode (ns),
+read with the flow's extraction of the signed-off database (the sign-off's
+own worst port endpoints are +1.424 ns of setup and +0.093 ns of hold, run
+signoff-compact-03):
 
 .. list-table::
    :header-rows: 1
@@ -466,17 +475,27 @@ hold endpoint, so its hold is not listed there):
      - Setup at 8.3333 ns
      - Hold
    * - hc inputs / hc_ready
-     - +1.342 / +3.233
-     - +0.111 / +0.166
+     - +1.441 / +3.119
+     - +0.079 / +0.221
    * - hd_ready / hd outputs
-     - +1.709 / +3.964
-     - +0.184 / +0.130
+     - +2.377 / +3.945
+     - +0.184 / +0.171
    * - mc_ready / mc outputs
-     - +1.113 / +1.143
-     - not listed / +0.498
+     - +1.944 / +2.342
+     - +0.126 / +0.184
    * - cp inputs
-     - +2.849
-     - +0.149
+     - +3.082
+     - +0.077
+
+Release 1.2 had ``mc_ready`` at +1.113 ns of setup and the mc outputs at
++1.143 ns, with the stage 800 um from its pins.
+
+Changes since release 1.2: the port stages moved to their pins, the issuer
+and the free list's pop queue to the mc pins and the stream detector above
+them; the clock tree was built again with no leaf across the reorder SRAM;
+the spare ties are direct. Outline, macros, pins, supplies, the spare grid and
+the interface are unchanged. The database is therefore new: a chip that
+took release 1.2's views takes the new ones whole.
 
 Spare cells for metal-only changes: 43 clusters named ``spare_NN``, on a
 grid of about 207 by 194 um over the core and two in each pair channel (the

@@ -49,7 +49,7 @@ The verdict lines are in ``signoff-compact-03.excerpt.txt``.
    * - Worst clock-pin slew, typical corner
      - within 150 ps
      - 53.6 ps
-     - within 150 ps (clocks check, 10 of 10)
+     - 51.1 ps (clocks check, 10 of 10)
    * - Views check, Liberty hold against the database
      - passed
      - failed: +34.3 ps slow, +29.6 ps typical at ``mc_ready``

@@ -9,7 +9,7 @@ It is one flat level with one clock (`clk_core`), full scan and 12 SRAMs. The
 base is signed off at 115 MHz, and two timing ECO databases on the same
 layout at 120 MHz and 130 MHz. A compact derivative lays the same netlist out
 again at 120 MHz on 85% of the base's die, with spare cells for metal-only
-changes; its layout picture is in run compact-03.
+changes; its layout picture is in run compact-08.
 
 ![Layout of the 130 MHz database: eight staging banks in two columns at the top left, the volume table below them, the free list, stripe table and reorder SRAM on the right, and the logic band along the south edge coloured by unit](doc/layout.png)
 
@@ -45,28 +45,28 @@ All four levels come from the RTL of commit `9bccee8`. The base and the
 `68dd6fe` with an empty build folder (runs signoff-03 and signoff-eco-01), the
 130 MHz database from a clean checkout of commit `55bcb0e` (run
 signoff-eco130-01), whose build repeats the other two byte for byte, and the
-compact derivative from a clean checkout of commit `ef96567` (run
-signoff-compact-01). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+compact derivative from a clean checkout of commit `7c70f4f` (run
+signoff-compact-03, the layout of run compact-08). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 3% setup uncertainty, hold at the fast corner (1.32 V, -40 C), in the
 functional and the shift mode.
 
 | Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | Compact, 120 MHz |
 |---|---|---|---|---|---|
-| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.841 ns, hold +0.072 ns (signoff-compact-01) |
-| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.113 ns (signoff-compact-01) |
+| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.497 ns, hold +0.056 ns (signoff-compact-03) |
+| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.424 ns setup, +0.093 ns hold (signoff-compact-03) |
 | ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) | not an ECO: laid out again by the flow |
-| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.091 ns of the mean, SRAM leads 0.42 to 0.64 ns (signoff-compact-01) |
-| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,135 with 516 spare cells (signoff-compact-01) |
+| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.070 ns of the mean, SRAM leads 0.47 to 0.60 ns, worst clock-pin slew 51.1 ps at typical (signoff-compact-03) |
+| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,221 placed without fill, 516 of them spare cells (signoff-compact-03) |
 | SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged | 12, arranged again (specification, compact derivative) |
-| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-01) |
+| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-03) |
 | Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% | 62.6% at the start, 66.1% routed |
-| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-01) |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.047% VDD, 0.051% VSS |
-| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean |
-| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-01) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-01) |
-| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz |
-| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check fails: Liberty hold at mc_ready 34 ps optimistic at the slow corner (signoff-compact-01 build) |
+| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-03) |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) |
+| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) |
+| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) |
+| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) |
+| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) |
 
 ## Status
 
@@ -94,17 +94,27 @@ Closed:
 - Hand-off views of all three databases and their check (`make views`,
   `make check-views`, `make check-views-eco`, `make check-views-eco130`).
 - The compact derivative `viterbo_spe_compact` (`flow/compact/`, runs
-  compact-01 to compact-03, signoff-compact-01): outline fixed in sites and
-  rows below both goals, the reorder SRAM moved to the band's east end
-  facing the slot-state field, the channel supply against net counts in the
-  specification, placement regions per unit and bank pair that guide the
-  first placement, 43 spare-cell clusters (0.95% of the cell area) before the
-  clock tree, setup repaired at 8.2 ns. SIGNOFF PASS with +0.841 ns setup.
-  Its own checks pass (floorplan with nine bad cases, clock report, scan
-  shift with the spare flops skipped, floorplan budget) except the views
-  check, below.
-- CI runs the early constraint check on all four levels, and the compact
-  flow through global placement with its floorplan check.
+  compact-01 to compact-08, signoff-compact-03): outline fixed in sites and
+  rows below both goals, the reorder SRAM at the band's east end facing the
+  slot-state field, placement regions per unit and bank pair, 43 spare-cell
+  clusters (0.95% of the cell area) with held tie nets, setup repaired at
+  8.2 ns. Since release 1.2 every port's stage, taken from the netlist, sits
+  in a strip of rows at its pins, with the issuer whole and the free list's
+  pop queue beside the mc pins (PS-1, PS-4); the 140 connections that cross
+  from there to the control SRAMs are listed with their slack (compact-08,
+  at least +1.312 ns). The cp register slew of compact-05 was traced to a
+  clock leaf spanning the reorder SRAM (compact-06); the flow loads the
+  typical corner and holds every flop clock pin to 130 ps there (PS-3, PS-5).
+  SIGNOFF PASS with +0.497 ns setup and +0.056 ns hold, and every own check
+  passes: floorplan with 11 bad cases and release 1.2's layout refused,
+  clock report, scan shift with the spare flops skipped, floorplan budget,
+  crossing report, and the views check at all three corners.
+- `make signoff` runs the levels side by side only as far as the measured
+  peaks (16.4 to 19.3 GiB a level, run memory-01) fit in the memory
+  available at the start: two on a 47 GB machine.
+- CI runs the early constraint check on all four levels, the compact flow
+  through global placement with its floorplan check, and the sign-off
+  scheduler's refusal of bad inputs.
 
 Open and weaknesses:
 
@@ -116,20 +126,25 @@ Open and weaknesses:
 - The placer did not keep the planned west-to-east order of the base's band
   units (the specification's floorplan section gives both); the base's band
   has no placement regions.
-- The compact derivative's views check fails: its Liberty models give the
-  hold of `mc_ready` 34.3 ps (slow) and 29.6 ps (typical) better than the
-  database, over the check's +25 ps; the fast model passes, and the
-  database's hold there is +1.288 ns at the slow corner. `mc_ready` runs about
-  800 um to the issuer's skid clock gate in the field. A region for the mc
-  output stage at its pins, held until repair, with 0.12 ns of hold margin,
-  brought the models within the check (compact-04, compact-05), but its full
-  sign-off failed the clock slew limit at four cp pin registers (185 ps
-  against 150 ps, signoff-compact-02), so it was taken back. `make signoff`
-  and `make signoff-compact` end with the views failure.
-- In the compact derivative the mapper's registers drifted up to 270 um out
-  of their region box in the timing-driven placement (84% within 100 um,
-  compact-03), and the spare flops' D inputs reach their tie through a
-  buffer that repair added.
+- Release 1.2's `make signoff`, tried from a clean checkout of 0b4fc02 on a
+  15-core, 47 GB machine, lost the 120 MHz and 130 MHz sign-off runs to the
+  kernel with the memory full (132 min, exit 2), and its views check of the
+  derivative failed at `mc_ready`. Both are closed in release 1.2.1; release
+  1.2 itself stays as it was recorded.
+- In the compact derivative 18 of the 140 connections between the issuer's
+  strip and the control SRAMs leave the strip from a gate that the strip
+  shares with a north-east register (the reorder's flush, the free list's
+  occupancy update, the request head), so those paths go to the strip and
+  back, with +1.3 to +3.5 ns of slack (compact-08). Leaving such gates to the
+  placer cut them to 6 but raised the global-route overflow from 100 to 668
+  tracks over the reserve, and was not taken.
+- The compact hold is +0.056 ns at bank 3 `A_DIN[2]`, 16 ps under release
+  1.2's; the SRAM inputs remain the tightest hold (PS-5).
+- The compact flow holds the clock-pin slew on its placement estimate; a
+  router detour after that, as in compact-06, is seen only by the sign-off's
+  clocks check.
+- The compact level's memory peak was taken at 8 threads (signoff-compact-03)
+  and stands as the bound of its 4-thread run.
 - The compact flow keeps back fewer routing tracks than the base's (50%,
   40%, 10%, 10% on Metal2 to Metal5), so the global-route overflow figures of
   the two are not on one scale; neither has an edge short of real tracks.
@@ -149,8 +164,8 @@ Open and weaknesses:
 - The base's flow reads scan paths as held in its check before detailed
   routing (route-02, Open).
 
-`signoff/pending` does not exist because the sign-off command fails nothing
-at any level; the views miss above is the project's own check.
+`signoff/pending` does not exist: the sign-off command fails nothing at any
+level, and none of the project's own checks misses.
 
 ## Building and testing
 
@@ -160,8 +175,9 @@ and mutants, the flow through global placement, the floorplan check and its
 failure on a bad input, equivalence of the placed netlist with the RTL, the
 early constraint check of all four levels, the compact derivative's flow
 through global placement and its floorplan check, the scan shift simulation,
-the four-state check, and the ECO change count and the endpoint classes of
-the ECO records on their written bad inputs. A clean clone passed 24 of 24
+the four-state check, the ECO change count and the endpoint classes of the
+ECO records on their written bad inputs, and the sign-off scheduler on its
+bad inputs. A clean clone passed 24 of 24
 steps in 8 min 27 s at commit a75c663.
 
 `make signoff` rebuilds all four databases from a clean checkout, one after
