@@ -247,3 +247,48 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean
      - SIGNOFF FAIL: clock slew 185 ps at 4 cp pin register clocks
      - `compact-05 <compact-05.rst>`_
+   * - compact-06
+     - compact-05's cp clock slew traced: four rebuilds, each change alone
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - clocks check: 185.1 ps only with both changes
+     - a leaf across the reorder SRAM, detoured 1,273 um on Metal5
+     - `compact-06 <compact-06.rst>`_
+   * - compact-07
+     - port stages at their pins, the issuer whole at the mc pins; three layouts
+     - (+0.239, +0.218, +0.214 at 8.3333 ns)
+     - 0
+     - +0.045 to +0.072
+     - 2,891 tracks over, 36 edges short; then 753 and 679, none short
+     - 0 router violations
+     - the detector needs a region of two boxes
+     - `compact-07 <compact-07.rst>`_
+   * - compact-08
+     - the free list's occupancy count left with the free list; routed
+     - (+0.484 at 8.3333 ns, flow's extraction)
+     - 0
+     - +0.059
+     - 100 tracks over the reserves, none short of tracks
+     - 0 router violations
+     - 994,262 um2 cells, 66.1%; views within 10 ps
+     - `compact-08 <compact-08.rst>`_
+   * - signoff-compact-03
+     - full sign-off of compact-08, clean checkout of 7c70f4f
+     - (+0.497 at 8.3333 ns)
+     - 0
+     - +0.056
+     - not applicable
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 29 checks; every own check passes
+     - `signoff-compact-03 <signoff-compact-03.rst>`_
+   * - memory-01
+     - peak memory of each level's sign-off run
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 16,377 to 19,290 MiB a level at 4 threads
+     - `memory-01 <memory-01.rst>`_

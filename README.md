@@ -143,6 +143,11 @@ Open and weaknesses:
 - The compact flow holds the clock-pin slew on its placement estimate; a
   router detour after that, as in compact-06, is seen only by the sign-off's
   clocks check.
+- On the compact CI placement (before repair) one free-list capture register
+  lies 123 um from its SRAM's pin edge, over the 120 um reach: the
+  timing-driven pass draws it towards the pop queue at the mc pins. The
+  floorplan check lists it and leaves captures not judged at that stage;
+  the final layout passes (634 within 120 um, signoff-compact-03 build).
 - The compact level's memory peak was taken at 8 threads (signoff-compact-03)
   and stands as the bound of its 4-thread run.
 - The compact flow keeps back fewer routing tracks than the base's (50%,
