@@ -20,13 +20,25 @@ SRAMs are pale green and labelled; standard cells are coloured by unit
 
 ## Releases
 
+Release 1.2.1 is commit `bff36d3`. It replaces release 1.2's compact
+derivative with the layout of run compact-08 (port stages at their pins, the
+clock tree held at the typical corner, direct spare ties); the three other
+databases are those of release 1.2. `make signoff SIGNOFF_FLAGS=--release`,
+run once as one call on a clean checkout of that commit with an empty build
+folder and an empty HOME on a 15-core, 47 GB machine, gave **SIGNOFF PASS**
+at all four levels with the record check holding every main figure within 2%
+of `runs/signoff.csv`, rebuilt the three earlier databases byte for byte,
+passed every own check and ended with exit 0. It ran two levels side by side
+and took 83 min 20 s, with a peak of 27,940 MiB (run release-1.2.1).
+
 Release 1.2 is commit `74f9f0c`. It adds the compact derivative,
 `viterbo_spe_compact`. `make signoff SIGNOFF_FLAGS=--release`, run once as
 one call on a clean checkout of that commit, gave **SIGNOFF PASS** at all four
 levels with the record check holding every main figure within 2% of
 `runs/signoff.csv`, and rebuilt the three earlier databases byte for byte
-with their records unchanged (run release-1.2). The call ends with exit 2,
-because the compact derivative's views check fails (Open, below).
+with their records unchanged (run release-1.2). The call ended with exit 2,
+because the compact derivative's views check failed; release 1.2.1 closes
+that.
 
 Release 1.1 is commit `682b1d9`. It adds the 130 MHz speed grade,
 `viterbo_spe_eco130`. The release runs (`signoff run ... --release`) of all
@@ -182,15 +194,17 @@ early constraint check of all four levels, the compact derivative's flow
 through global placement and its floorplan check, the scan shift simulation,
 the four-state check, the ECO change count and the endpoint classes of the
 ECO records on their written bad inputs, and the sign-off scheduler on its
-bad inputs. A clean clone passed 24 of 24
-steps in 8 min 27 s at commit a75c663.
+bad inputs. A clean clone passed 25 of 25
+steps in 10 min 26 s at commit 8214ba7.
 
 `make signoff` rebuilds all four databases from a clean checkout, one after
-another, and then runs the four levels' sign-off runs and own checks side by
-side, with four threads for each sign-off run (`SIGNOFF_SHARE`), the hand-off
-views included. On a clean checkout of 74f9f0c the call took 48 minutes here
-(14 of them building the databases) and about 43 GB of memory at its peak
-(run release-1.2). `make signoff-compact` builds and signs off the
+another, and then runs the four levels' sign-off runs and own checks, the
+hand-off views included, as many side by side as the measured peaks in
+`scripts/signoff_memory.txt` fit in the memory available at the start, at
+four threads each (`SIGNOFF_SHARE`). On a clean checkout of bff36d3 on a
+15-core, 47 GB machine it ran two at a time and took 83 min 20 s, 16 of them
+building the databases, with a peak of 27,940 MiB (run release-1.2.1).
+`make signoff-compact` builds and signs off the
 compact derivative alone, and `make signoff-eco130` the 130 MHz grade (with
 the base and the 120 MHz database it starts from). Other targets: `make help`
 lists them (`synth`, `final`, `eco`, `eco130`, `compact-final`, `views`,
