@@ -292,3 +292,12 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - not applicable
      - 16,377 to 19,290 MiB a level at 4 threads
      - `memory-01 <memory-01.rst>`_
+   * - release-1.2.1
+     - make signoff --release, one call, clean checkout of bff36d3
+     - every level met
+     - 0
+     - every level met
+     - not applicable
+     - 0 DRC, LVS clean at every level
+     - SIGNOFF PASS at all four levels, exit 0, 83 min, 27,940 MiB peak
+     - `release-1.2.1 <release-1.2.1.rst>`_
