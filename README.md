@@ -195,7 +195,7 @@ through global placement and its floorplan check, the scan shift simulation,
 the four-state check, the ECO change count and the endpoint classes of the
 ECO records on their written bad inputs, and the sign-off scheduler on its
 bad inputs. A clean clone passed 25 of 25
-steps in 10 min 26 s at commit 8214ba7.
+steps in 7 min 37 s at commit 9b3024e.
 
 `make signoff` rebuilds all four databases from a clean checkout, one after
 another, and then runs the four levels' sign-off runs and own checks, the
