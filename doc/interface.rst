@@ -258,7 +258,8 @@ clears them. An epoch write does not clear them.
      - 2
      - rw
    * - 1
-     - Age interval, cycles per age step (0 = 65,536)
+     - Age interval, cycles per age step. 0 gives one step every 65,536
+       cycles on revision 0 and no step on revision 1
      - 16
      - 1024
      - rw
@@ -287,6 +288,11 @@ clears them. An epoch write does not clear them.
      - 64
      - 0
      - rw
+   * - 7
+     - Revision, on revision 1 only (see Revisions)
+     - 8
+     - 1
+     - ro
    * - 8
      - Reserved-opcode commands dropped
      - 32
@@ -329,7 +335,7 @@ clears them. An epoch write does not clear them.
      - 0
      - ro
 
-Index 7 and indexes 16 to 255 are unused.
+Indexes 16 to 255 are unused, and so is index 7 on revision 0.
 
 
 Geometry
@@ -394,7 +400,13 @@ saturating), pending bit, 2-bit generation and closing bit.
   LBA + count, hit count 0, age 0, and its generation is incremented. With no
   such entry the read is counted in register 11 and dropped.
 * Every age interval, the age of every valid entry steps up by one. A hit in
-  the same cycle wins and leaves the age at 0.
+  the same cycle wins and leaves the age at 0. A new interval takes effect at
+  once.
+* An interval of 0 gives one step every 65,536 cycles on revision 0. On
+  revision 1 it stops the age step, and every entry keeps its age. A full
+  table whose entries are below the age limit then takes no new stream and
+  counts each one in register 11, until a volume write or an epoch write
+  closes an entry or a nonzero interval is written.
 * A scan visits one entry per cycle, in round robin. An entry is offered for
   prefetch when it is valid, hit count >= confirm count, not pending, not
   closing, prefetch end < next LBA + depth (43-bit compare), and prefetch end
@@ -786,6 +798,9 @@ real latencies will be shorter.
    * - Volume write taken on hc, to its effect on generation and streams
      - 8
      - bound
+   * - Age interval write taken on hc, to the age step at the new interval
+     - 16
+     - bound
    * - Epoch write taken on hc, to ``hc_ready`` = 1 again
      - 64
      - bound
@@ -797,3 +812,38 @@ real latencies will be shorter.
 A head slot is never ended earlier than T cycles after it became the head. The
 testbench keeps the latency of a healthy member well below T - 64 cycles, so
 that only a silent or faulty member triggers the timeout.
+
+
+Revisions
+---------
+
+Revision 0 is every released level: the base ``viterbo_spe``, the ECO levels
+``viterbo_spe_eco`` and ``viterbo_spe_eco130``, and the compact derivative
+``viterbo_spe_compact``. Revision 1 is the compact derivative's first metal
+revision, ``viterbo_spe_compact_meco``. Ports, bounds and all other registers
+are the same on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Revision 0
+     - Revision 1
+   * - Register 1 written with 0
+     - One age step every 65,536 cycles
+     - No age step, every entry keeps its age
+   * - Register 1 written with 1 to 65,535
+     - One age step per interval, taking effect at once
+     - The same
+   * - Register 7 read
+     - 0 (unused)
+     - 1
+   * - Register 7 written
+     - Ignored and not counted
+     - Ignored and not counted
+
+Software tells the revisions apart by reading register 7, which returns 0 on
+revision 0 and 1 on revision 1. Software that writes 0 for the slowest ageing
+should write 65,535 instead, which ages alike on both revisions and one cycle
+per step faster than 0 on revision 0.

@@ -108,6 +108,8 @@ written bits are flops because the SRAM is not reset.
   processed while it is high. ``issue_enable`` falls at every epoch write and
   rises at the flush that follows.
 * Event pulses from the other units drive counters 11 to 15.
+* On revision 1 (``viterbo_spe_compact_meco``) register 7 reads the revision,
+  1. Revision 0, every released level, leaves index 7 unused, and it reads 0.
 
 spe_stream_detect
 ~~~~~~~~~~~~~~~~~
@@ -130,8 +132,11 @@ is never offered again. The 43-bit window compare alone would reopen it when
 next LBA + depth passes 2^42.
 
 The age step comes from a counter that is compared with register 1 rather than
-reloaded, so a new interval takes effect at once. An interval of 0 gives one
-step every 65,536 cycles.
+reloaded, so a new interval takes effect at once. On revision 0 an interval of
+0 gives one step every 65,536 cycles. Revision 1 gates the registered step
+(``age_tick``) with a nonzero interval, which stops ageing at 0 while the
+counter runs on. A nonzero interval written later then takes effect at once,
+as on revision 0.
 
 spe_geom_map
 ~~~~~~~~~~~~
@@ -896,6 +901,14 @@ signoff-02), so the floorplan now holds the frozen outline. Any later change
 of the RTL needs a reason from a report, a review or a failing test, and is
 recorded with it.
 
+Revision 1 of the compact derivative leaves ``rtl/`` and the locked testbench
+as they are. Its two RTL changes (the gated age step and register 7) are kept
+as ``eco/meco/rtl.patch``, and the changed expectations and new runs of the
+testbench as ``eco/meco/tb.patch``. ``make meco-sources`` applies both to
+copies in ``build/meco`` and writes the design description that the sign-off
+configuration ``viterbo_spe_compact_meco`` reads. A patch that no longer
+applies exactly stops the build.
+
 Verification
 ------------
 
@@ -986,6 +999,30 @@ of the frozen RTL reaches all 1,093 lines and 462 branches, two points of
 ``spe_reorder`` being excluded with their reason, and catches 27 of 30
 mutants and 19 of 20 in control logic (run signoff-03); the four survivors
 are named in run mutants-02.
+
+The testbench of revision 1 changes two expectations of the locked one. Its
+detector model takes no age step once a write of interval 0 has settled, and
+register 7 reads 1 in the config run. It adds two runs, so that it has twelve.
+
+.. list-table:: Runs added for revision 1
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - age_off
+     - Interval 0 and age limit 1, a full table of ``STREAM_ENTRIES`` streams
+       left idle for 65,600 cycles after the last open, then a new stream.
+       Register 11 must count it, and entry 0 must keep its stream, which two
+       more reads confirm and prefetch. Revision 0 steps every age once in
+       that time and fails the run at exactly these two checks
+       (``make meco-age-off-fails`` on the frozen RTL,
+       ``make meco-age-off-fails-netlist`` on the compact netlist)
+   * - revision
+     - Register 7 read, written twice and read again, no counter moved. The
+       interval goes from 16 to 0 on a full table, which holds every age
+       below the limit, and back to 16. A new stream then takes an aged
+       entry 96 cycles after that write
 
 A four-state simulation keeps hc_ready, hd_valid and mc_valid known from reset
 on, and a scan shift simulation passes patterns through all eight chains of the

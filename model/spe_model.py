@@ -16,6 +16,10 @@ KIND_HEADER = 1
 KIND_READBACK = 2
 KIND_ERROR = 3
 
+# Revision 0 is every released level, revision 1 the compact derivative's
+# first metal revision (viterbo_spe_compact_meco).
+REVISIONS = (0, 1)
+
 
 # VOLUME TABLE
 
@@ -66,6 +70,41 @@ def volume_write_accepted(word):
     if volume.base + volume.size > UNIT_LIMIT:
         return False
     return True
+
+
+# REGISTERS
+
+REGISTER_WIDTHS = {0: 4, 1: 16, 2: 8, 3: 20, 4: 24, 5: 4, 6: 64}
+REGISTER_RESET = {0: 2, 1: 1024, 2: 16, 3: 2048, 4: 0x100000, 5: 0, 6: 0}
+REVISION_INDEX = 7
+COUNTER_FIRST = 8
+
+
+class Registers:
+    """Register space 1. Index 7 gives the revision on revision 1. Revision 0
+    leaves it unused, and it reads 0 there."""
+
+    def __init__(self, revision=0):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.values = dict(REGISTER_RESET)
+        self.counters = [0] * 8
+
+    def write(self, index, data):
+        # Index 7, the counters and unused indexes ignore a write and count
+        # nothing.
+        if index in REGISTER_WIDTHS:
+            self.values[index] = data & ((1 << REGISTER_WIDTHS[index]) - 1)
+
+    def read(self, index):
+        if index in self.values:
+            return self.values[index]
+        if index == REVISION_INDEX:
+            return self.revision
+        if COUNTER_FIRST <= index < COUNTER_FIRST + len(self.counters):
+            return self.counters[index - COUNTER_FIRST]
+        return 0
 
 
 # GEOMETRY
@@ -243,6 +282,26 @@ def completion_tag(epoch, slot, beat):
 
 # STREAM DETECTOR
 
+class AgeTimer:
+    """The age step. The count is compared with the interval rather than
+    reloaded, so a new interval takes effect at once. Interval 0 gives one
+    step every 65,536 cycles on revision 0 and none on revision 1, while the
+    count runs on."""
+
+    def __init__(self, interval=1024, revision=0):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.interval = interval
+        self.revision = revision
+        self.count = 0
+
+    def step(self):
+        """One cycle: True when the age step is taken."""
+        elapsed = self.count >= ((self.interval - 1) & 0xFFFF)
+        self.count = 0 if elapsed else (self.count + 1) & 0xFFFF
+        return elapsed and (self.interval != 0 or self.revision == 0)
+
+
 @dataclass
 class Entry:
     valid: bool = False
@@ -265,11 +324,13 @@ class Offer:
 
 
 class StreamDetector:
-    def __init__(self, entries=12, confirm=2, age_limit=16, depth=2048):
+    def __init__(self, entries=12, confirm=2, age_limit=16, depth=2048,
+                 interval=1024, revision=0):
         self.entries = [Entry() for _ in range(entries)]
         self.confirm = confirm
         self.age_limit = age_limit
         self.depth = depth
+        self.timer = AgeTimer(interval, revision)
         self.scan_pointer = 0
         self.not_tracked = 0
 
@@ -320,6 +381,10 @@ class StreamDetector:
                 if entry.valid and index != touched:
                     entry.age = min(entry.age + 1, 255)
         return result
+
+    def clock(self, read=None):
+        """One cycle with the age step of the timer."""
+        return self.step(read, self.timer.step())
 
     def offered(self, entry):
         return (entry.valid

@@ -244,6 +244,71 @@ def check_detector(check):
         raise CaseError(f"{path}: no steps")
 
 
+# REVISIONS
+
+def check_registers(check):
+    for revision in spe.REVISIONS:
+        where = f"revision {revision}"
+        registers = spe.Registers(revision)
+        check.equal(where, "register 7", registers.read(7), revision)
+        registers.write(7, 0xFF)
+        check.equal(where, "register 7 after a write", registers.read(7),
+                    revision)
+        check.equal(where, "counters after a write of register 7",
+                    [registers.read(index) for index in range(8, 16)],
+                    [0] * 8)
+        registers.write(1, 0x10000)
+        check.equal(where, "register 1 written with 0x10000",
+                    registers.read(1), 0)
+
+
+def steps(timer, cycles):
+    return [cycle for cycle in range(cycles) if timer.step()]
+
+
+def check_age_timer(check):
+    # Interval 4 from reset steps in every fourth cycle. Interval 0 steps at
+    # cycle 65,535 on revision 0 only, and after 70,000 cycles the count
+    # stands at 4,464 on both, so interval 16 steps in the first cycle.
+    for revision, at_zero in ((0, [65535]), (1, [])):
+        where = f"revision {revision}"
+        timer = spe.AgeTimer(4, revision)
+        check.equal(where, "steps at interval 4", steps(timer, 16),
+                    [3, 7, 11, 15])
+        timer = spe.AgeTimer(0, revision)
+        check.equal(where, "steps at interval 0", steps(timer, 70000),
+                    at_zero)
+        check.equal(where, "count at interval 0", timer.count, 4464)
+        timer.interval = 16
+        check.equal(where, "steps at interval 16 after 0", steps(timer, 40),
+                    [0, 16, 32])
+
+
+def check_age_off(check):
+    # Twelve entries are opened at age limit 1 and interval 0 and left idle
+    # for 65,600 cycles. Revision 0 ages them in cycle 65,535, so a new
+    # stream replaces entry 0 and the stream of entry 0 then reopens in
+    # entry 1. Revision 1 keeps every entry.
+    outcomes = {0: (("open", 0), ("open", 1), 0),
+                1: (("dropped", None), ("hit", 0), 1)}
+    for revision, (new_stream, old_stream, not_tracked) in outcomes.items():
+        where = f"revision {revision}"
+        detector = spe.StreamDetector(12, 2, 1, 16, interval=0,
+                                      revision=revision)
+        for index in range(12):
+            check.equal(where, "fill",
+                        detector.clock((0, 1000 + 3000 * index, 1)),
+                        ("open", index))
+        for _ in range(65600):
+            detector.clock()
+        check.equal(where, "new stream", detector.clock((0, 50000, 1)),
+                    new_stream)
+        check.equal(where, "reads not tracked", detector.not_tracked,
+                    not_tracked)
+        check.equal(where, "stream of entry 0", detector.clock((0, 1001, 1)),
+                    old_stream)
+
+
 # DELIVERY
 
 def check_delivery(check):
@@ -291,6 +356,9 @@ def main():
         check_commands(check)
         check_prefetch(check)
         check_detector(check)
+        check_registers(check)
+        check_age_timer(check)
+        check_age_off(check)
         check_delivery(check)
     except (CaseError, ValueError, KeyError, IndexError) as error:
         print(f"ERROR {error}")
