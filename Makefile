@@ -6,10 +6,11 @@ CONFIG  := signoff/$(TOP).toml
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO130_CONFIG := signoff/$(TOP)_eco130.toml
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
+MECO_CONFIG := signoff/$(TOP)_compact_meco.toml
 JOBS    ?= 8
 
 .PHONY: all help bench mutants function early signoff signoff-slots-fails signoff-scripts signoff-eco signoff-scripts-eco \
-	signoff-eco130 signoff-scripts-eco130 signoff-compact signoff-scripts-compact signoff-databases ci clean
+	signoff-eco130 signoff-scripts-eco130 signoff-compact signoff-scripts-compact signoff-meco signoff-databases ci clean
 
 all: place
 
@@ -39,6 +40,8 @@ help:
 	@echo "signoff-eco130 the 130 MHz grade's sign-off run and own checks alone"
 	@echo "compact-final the compact derivative's layout (compact-place, compact-route, compact-ci-flow: stages)"
 	@echo "signoff-compact the compact derivative's sign-off run and own checks alone"
+	@echo "meco-final  revision 1 of the compact derivative: the metal-only patch on its released database"
+	@echo "signoff-meco revision 1's sign-off run and own checks alone (meco-bench: its bench on the patched RTL)"
 	@echo "floorplan-budget cell density and routing overflow of the compact derivative's floorplan areas"
 	@echo "views       hand-off views of every database (views-base, views-eco, views-eco130)"
 	@echo "check-views views of the base held to its database (check-views-eco, check-views-eco130, check-views-fails)"
@@ -52,6 +55,8 @@ include scripts/check_views.mk
 include scripts/early.mk
 include scripts/budget.mk
 include scripts/crossing.mk
+include eco/meco/sources.mk
+include scripts/meco_checks.mk
 
 # SIGN-OFF GROUPS
 bench:
@@ -71,7 +76,7 @@ function:
 # sign-off run with SIGNOFF_SHARE threads, since most of a run is the DRC
 # deck on one core.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := base eco eco130 compact
+SIGNOFF_LEVELS := base eco eco130 compact meco
 SIGNOFF_SHARE ?= 4
 
 # Levels go side by side as far as the memory available at the start allows,
@@ -104,7 +109,7 @@ signoff-slots-fails:
 		|| { cat $(BUILD)/signoff_slots_bad.log; exit 1; }
 	@echo "signoff-slots-fails: both bad inputs refused"
 
-signoff-databases: final eco eco130 compact-final $(CLOCK_BASE_TABLE)
+signoff-databases: final eco eco130 compact-final meco-final $(CLOCK_BASE_TABLE)
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
@@ -128,6 +133,10 @@ signoff-level-compact:
 	$(MAKE) signoff-scripts-compact
 	$(MAKE) views-compact check-views-compact
 
+signoff-level-meco:
+	$(call signoff_run,meco,$(MECO_CONFIG))
+	$(MAKE) signoff-scripts-meco
+
 # One level alone, with the databases it starts from
 signoff-eco: eco $(CLOCK_BASE_TABLE)
 	$(MAKE) signoff-level-eco
@@ -137,6 +146,9 @@ signoff-eco130: eco130 $(CLOCK_BASE_TABLE)
 
 signoff-compact: compact-final
 	$(MAKE) signoff-level-compact
+
+signoff-meco: meco-final
+	$(MAKE) signoff-level-meco
 
 # The ECO's own checks: the same checks on the ECO database, and the change
 # count against the base

@@ -45,6 +45,12 @@ step compact-flow make compact-ci-flow
 step compact-floorplan make check-floorplan-compact FLOORPLAN_DEF=build/compact/ci/placed.def
 step early-compact make early-compact
 
+# REVISION 1 OF THE COMPACT DERIVATIVE
+step early-meco make early-meco
+step meco-bench make meco-bench
+step meco-age-off-on-revision-0 make meco-age-off-fails
+step meco-route-check-bad-input make meco-route-check-fails
+
 # SCAN AND FOUR-STATE CHECKS
 step scan-shift make scan-shift
 step scan-shift-bad-input make scan-shift-fails

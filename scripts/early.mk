@@ -1,5 +1,5 @@
 # EARLY CONSTRAINT CHECKS
-.PHONY: early early-eco early-eco130 early-compact
+.PHONY: early early-eco early-eco130 early-compact early-meco
 
 early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
@@ -17,3 +17,10 @@ COMPACT_CONFIG ?= signoff/$(TOP)_compact.toml
 
 early-compact: compact-ci-flow
 	signoff run $(COMPACT_CONFIG) --early $(BUILD)/compact/ci/placed.def --out $(BUILD)/signoff/early-compact
+
+# Revision 1 keeps the compact placement, and its sign-off reads the patched
+# RTL and bench.
+MECO_CONFIG ?= signoff/$(TOP)_compact_meco.toml
+
+early-meco: compact-ci-flow meco-sources
+	signoff run $(MECO_CONFIG) --early $(BUILD)/compact/ci/placed.def --out $(BUILD)/signoff/early-meco

@@ -1,0 +1,5 @@
+foreach lef $::env(VIEWS_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEWS_DEF)
+write_db $::env(VIEWS_DATABASE)
