@@ -162,3 +162,18 @@ meco-route-check-fails:
 		|| { cat $(BUILD)/meco_route_check_bad.log; exit 1; }
 	@tail -n 1 $(BUILD)/meco_route_check_bad.log
 	@echo "meco-route-check-fails: refused as expected"
+
+# PICTURES
+# The two areas that the patch touches: the front end's read-back with the
+# revision decode, and the detector's age tick.
+MECO_IMAGE_DIR ?= $(MECO_DIR)/images
+MECO_IMAGE_AREAS = $(MECO_IMAGE_DIR)/front.png "80 170 360 330" $(MECO_IMAGE_DIR)/detector.png "1110 90 1270 320"
+
+.PHONY: meco-image
+meco-image: $(MECO_PREREQ)
+	@mkdir -p $(MECO_IMAGE_DIR)
+	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) LAYOUT_DEF=$(MECO_DIR)/final.def MECO_CHANGES=$(MECO_CHANGES) \
+	MECO_IMAGE_AREAS='$(MECO_IMAGE_AREAS)' QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -gui -no_splash -exit scripts/meco_image.tcl > $(MECO_IMAGE_DIR)/image.log 2>&1 \
+		|| { tail -n 20 $(MECO_IMAGE_DIR)/image.log; exit 1; }
+	@grep '^meco image' $(MECO_IMAGE_DIR)/image.log

@@ -190,10 +190,19 @@ def statement_shapes(tokens, widths, vias, rule_widths=None, placed_vias=None):
 
 
 def touches(a, b):
-    """Two rectangles on one metal layer touch, or a cut meets a metal it lands on."""
+    """Two rectangles on one layer overlap or abut."""
     if a[0] != b[0]:
         return False
     return a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]
+
+
+def overlaps(a, b):
+    """Two rectangles on one layer share area. A path between pins must hold
+    through such overlaps, because the extraction does not join shapes that
+    only abut (the router's small patches do, and are kept with their wire)."""
+    if a[0] != b[0]:
+        return False
+    return a[1] < b[3] and b[1] < a[3] and a[2] < b[4] and b[2] < a[4]
 
 
 def statement_layers(shapes):
@@ -201,13 +210,13 @@ def statement_layers(shapes):
 
 
 # PRUNING
-def joined(members, without, neighbours, alive):
+def joined(members, without, strong, alive):
     """The members stay in one piece when element 'without' is taken out."""
     reached = {members[0]}
     stack = [members[0]]
     while stack:
         index = stack.pop()
-        for other in neighbours[index]:
+        for other in strong[index]:
             if other != without and alive[other] and other not in reached:
                 reached.add(other)
                 stack.append(other)
@@ -228,11 +237,15 @@ def prune_branch(statements, pin_rects, other_pin_rects, widths, vias):
 
     count = len(statements)
     neighbours = [set() for _ in range(count)]
+    strong = [set() for _ in range(count)]
     for first in range(count):
         for second in range(first + 1, count):
             if linked(first, second):
                 neighbours[first].add(second)
                 neighbours[second].add(first)
+                if any(overlaps(a, b) for a in shapes[first] for b in shapes[second]):
+                    strong[first].add(second)
+                    strong[second].add(first)
     alive = [True] * count
     queue = [index for index in range(count) if on_pins(index, pin_rects)]
     if not queue:
@@ -240,16 +253,132 @@ def prune_branch(statements, pin_rects, other_pin_rects, widths, vias):
     removed = []
     while queue:
         index = queue.pop()
-        if not alive[index] or on_pins(index, other_pin_rects):
+        if not alive[index]:
             continue
         living = [other for other in neighbours[index] if alive[other]]
-        if len(living) > 1 and not joined(living, index, neighbours, alive):
+        if on_pins(index, other_pin_rects):
+            # A via left alone on a staying pin, with at most its patches,
+            # joins nothing and would break the minimum area.
+            wires = [other for other in living if "RECT" not in statements[other]]
+            pins_touched = sum(1 for rect in other_pin_rects if any(touches(a, rect) for a in shapes[index]))
+            if wires or pins_touched > 1 or not any(token in vias for token in statements[index]):
+                continue
+            alive[index] = False
+            removed.append(index)
+            queue.extend(living)
+            continue
+        if len(living) > 1 and not joined(living, index, strong, alive):
             continue
         alive[index] = False
         removed.append(index)
         queue.extend(living)
+    # What no longer reaches a staying pin hung on the leaving pin alone. The
+    # staying pins' own metal joins wires too, so they count as pieces.
+    pieces = [shapes[index] for index in range(count)] + [[rect] for rect in other_pin_rects]
+    parent = list(range(len(pieces)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    live = [index for index in range(count) if alive[index]] + list(range(count, len(pieces)))
+    for first in live:
+        for second in live:
+            if first < second and any(touches(a, b) for a in pieces[first] for b in pieces[second]):
+                parent[find(first)] = find(second)
+    pin_roots = {find(index) for index in range(count, len(pieces))}
+    if len(pin_roots) > 1:
+        raise ValueError("the staying pins fall apart without the leaving pin")
+    for index in range(count):
+        if alive[index] and find(index) not in pin_roots:
+            alive[index] = False
+            removed.append(index)
     kept = [tokens for index, tokens in enumerate(statements) if alive[index]]
-    return kept, [statements[index] for index in removed]
+    patches = area_patches([shapes[index] for index in range(count) if alive[index]],
+                           [shapes[index] for index in removed])
+    return kept + patches, [statements[index] for index in removed]
+
+
+MIN_AREA = {"Metal1": 90000, "Metal2": 144000, "Metal3": 144000}  # square DEF units
+MANUFACTURING_GRID = 5
+
+
+def union_area(rects):
+    xs = sorted({value for rect in rects for value in (rect[1], rect[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[2], rect[4]) for rect in rects if rect[1] <= left and right <= rect[3])
+        covered = 0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def area_patches(kept, removed):
+    """Patches that bring a piece of metal, cut short where a branch left it,
+    back to the minimum area, drawn inside the shape that the branch had there."""
+    patches = []
+    for layer, minimum in MIN_AREA.items():
+        rects = [shape for shapes in kept for shape in shapes if shape[0] == layer]
+        gone = [shape for shapes in removed for shape in shapes if shape[0] == layer]
+        if not rects or not gone:
+            continue
+        parent = list(range(len(rects)))
+
+        def find(index):
+            while parent[index] != index:
+                parent[index] = parent[parent[index]]
+                index = parent[index]
+            return index
+
+        for first in range(len(rects)):
+            for second in range(first + 1, len(rects)):
+                if overlaps(rects[first], rects[second]):
+                    parent[find(first)] = find(second)
+        islands = {}
+        for index, rect in enumerate(rects):
+            islands.setdefault(find(index), []).append(rect)
+        for island in islands.values():
+            area = union_area(island)
+            if area >= minimum:
+                continue
+            cut = [shape for shape in gone if any(overlaps(shape, rect) for rect in island)]
+            if not cut:
+                continue
+            layer_, x1, y1, x2, y2 = cut[0]
+            ix1 = min(rect[1] for rect in island)
+            iy1 = min(rect[2] for rect in island)
+            ix2 = max(rect[3] for rect in island)
+            iy2 = max(rect[4] for rect in island)
+            if x2 - x1 >= y2 - y1:
+                width = y2 - y1
+                need = -(-(minimum - area) // width) + 20
+                if x1 < ix1:
+                    box = (max(x1, ix1 - need), y1, ix1 + 10, y2)
+                else:
+                    box = (ix2 - 10, y1, min(x2, ix2 + need), y2)
+            else:
+                width = x2 - x1
+                need = -(-(minimum - area) // width) + 20
+                if y1 < iy1:
+                    box = (x1, max(y1, iy1 - need), x2, iy1 + 10)
+                else:
+                    box = (x1, iy2 - 10, x2, min(y2, iy2 + need))
+            grid = MANUFACTURING_GRID
+            box = (box[0] // grid * grid, box[1] // grid * grid, -(-box[2] // grid) * grid, -(-box[3] // grid) * grid)
+            x, y = box[0], box[1]
+            patches.append([layer, "(", str(x), str(y), ")", "RECT", "(", str(box[0] - x), str(box[1] - y),
+                            str(box[2] - x), str(box[3] - y), ")"])
+    return patches
 
 
 # CELL PINS

@@ -78,8 +78,11 @@ def pin_blocked(instance, pin, tie_net, components, macros, widths, vias, leavin
             continue
         stay = [rect for other in staying + leaving[order + 1:]
                 for rect in def_wires.pin_rects(components, macros, *other)]
-        statements, _ = def_wires.prune_branch(statements, def_wires.pin_rects(components, macros, *key), stay,
-                                               widths, vias)
+        try:
+            statements, _ = def_wires.prune_branch(statements, def_wires.pin_rects(components, macros, *key), stay,
+                                                   widths, vias)
+        except ValueError:
+            return True
     area = [(layer, x1 - ACCESS_MARGIN, y1 - ACCESS_MARGIN, x2 + ACCESS_MARGIN, y2 + ACCESS_MARGIN)
             for layer, x1, y1, x2, y2 in def_wires.pin_rects(components, macros, instance, pin)]
     for tokens in statements:

@@ -48,6 +48,31 @@ def covered(shapes, by):
     return all(not subtract(tuple(box), layers.get(layer, [])) for layer, *box in shapes)
 
 
+def connected(statements, pins, widths, vias):
+    """Whether the pins are joined by overlapping shapes, and every wire,
+    patches included, hangs on them."""
+    pieces = [def_wires.statement_shapes(tokens, widths, vias) for tokens in statements] + pins
+
+    def groups(test):
+        parent = list(range(len(pieces)))
+
+        def find(index):
+            while parent[index] != index:
+                parent[index] = parent[parent[index]]
+                index = parent[index]
+            return index
+
+        for first in range(len(pieces)):
+            for second in range(first + 1, len(pieces)):
+                if any(test(a, b) for a in pieces[first] for b in pieces[second]):
+                    parent[find(first)] = find(second)
+        return [find(index) for index in range(len(pieces))]
+
+    strong = groups(def_wires.overlaps)
+    pin_groups = {strong[index] for index in range(len(statements), len(pieces))}
+    return len(pin_groups) == 1 and len(set(groups(def_wires.touches))) == 1
+
+
 def escape(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
@@ -84,9 +109,20 @@ def main():
             result.extend(routed[routed_name].statements)
         old_shapes = [shape for tokens in original for shape in def_wires.statement_shapes(tokens, widths, vias)]
         pieces = []
+        old_cuts = [shape for shape in old_shapes if shape[0].startswith("Via")]
         for tokens in result:
             shapes = def_wires.statement_shapes(tokens, widths, vias)
             if covered(shapes, old_shapes):
+                continue
+            cuts = [shape for shape in shapes if shape[0].startswith("Via")]
+            if cuts and any(def_wires.overlaps(cut, old) for cut in cuts for old in old_cuts):
+                # A branch via on a released via of its own net keeps its
+                # metal as patches, so no cut is drawn twice.
+                x, y = int(tokens[2]), int(tokens[3])
+                for layer, x1, y1, x2, y2 in shapes:
+                    if layer.startswith("Metal") and not covered([(layer, x1, y1, x2, y2)], old_shapes):
+                        pieces.append([layer, "(", str(x), str(y), ")", "RECT", "(", str(x1 - x), str(y1 - y),
+                                       str(x2 - x), str(y2 - y), ")"])
                 continue
             layers = {shape[0] for shape in shapes}
             if not layers <= ALLOWED:
@@ -128,6 +164,14 @@ def main():
         record_head = "    - %s %s + USE SIGNAL" % (escape(name), " ".join(
             "( %s %s )" % (escape(instance), pin) for instance, pin in pins))
         output.append(def_wires.Net(name, record_head, pins, new_statements(name, [], [name]), ""))
+    # Every net of the change is one piece: all its pins and every wire.
+    components = def_wires.read_components(def_text)
+    macros = def_wires.read_macro_pins(arguments.lef)
+    for net in output:
+        if net.name in connections["nets"]:
+            pins = [def_wires.pin_rects(components, macros, *pin) for pin in net.connections]
+            if not connected(net.statements, pins, widths, vias):
+                failures.append("%s: its pins and wires are not one piece" % net.name)
     missing = [name for name, record in connections["nets"].items() if record["existing"] and name not in seen]
     failures.extend("%s: not in the released DEF" % name for name in missing)
     if failures:
