@@ -775,6 +775,24 @@ proc follow_to_scan_input {net port_name} {
   return $found
 }
 
+# A metal revision takes spares off their ties. Those that its change list
+# names are left to the revision's own structural check.
+set used_spares {}
+set spares_used 0
+if {[info exists ::env(FLOORPLAN_USED_SPARES)] && $::env(FLOORPLAN_USED_SPARES) ne ""} {
+  set in [open $::env(FLOORPLAN_USED_SPARES)]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(spare_[0-9]+_\S+)\t} $line -> name]} {
+      lappend used_spares $name
+    }
+  }
+  close $in
+  set used_spares [lsort -unique $used_spares]
+  if {[llength $used_spares] == 0} {
+    error "FLOORPLAN_USED_SPARES names no spare cell"
+  }
+}
+
 proc is_spare {inst} {
   global spare_prefix
   return [expr {[info exists spare_prefix] && [regexp "^${spare_prefix}_\\d+_" [$inst getName]]}]
@@ -1025,6 +1043,10 @@ if {[info exists spare_mix]} {
         }
         incr spare_count
         set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+        if {[lsearch -exact $used_spares $name] >= 0} {
+          incr spares_used
+          continue
+        }
         if {[$inst findITerm CLK] eq "NULL"} {
           foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} {
@@ -1099,6 +1121,12 @@ if {[info exists spare_mix]} {
       set standard_area [expr {$standard_area + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
     if {[dict size $clusters] > 0} {
+      if {[llength $used_spares] > 0} {
+        puts "spares: $spares_used of [llength $used_spares] spares in the change list found, their ties not judged here"
+        if {$spares_used != [llength $used_spares]} {
+          lappend misses "the change list names [llength $used_spares] spares, the layout has $spares_used of them"
+        }
+      }
       puts "spares: $buffered spare inputs reach their tie through buffers"
       puts "spares: the DEF carries no dont_touch, so the hold on the spare gates was not checked"
     }

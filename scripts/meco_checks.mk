@@ -136,6 +136,7 @@ MECO_CLOCK_BASE_DIR = $(MECO_CHECKS_DIR)/clock_compact
 MECO_HOLD = $(foreach file,final.v final.def final.gds,-o $(MECO_DIR)/$(file))
 
 signoff-scripts-meco: $(MECO_PREREQ)
+	FLOORPLAN_START_REPORT=$(abspath $(PNR_COMPACT_DIR))/reports/1_floorplan.rpt FLOORPLAN_USED_SPARES=$(MECO_CHANGES) \
 	$(MAKE) $(MECO_HOLD) check-floorplan-compact FLOORPLAN_DEF=$(MECO_DIR)/final.def \
 		FLOORPLAN_COMPACT_LOG=$(MECO_CHECKS_DIR)/check_floorplan.log
 	@mkdir -p $(MECO_CLOCK_BASE_DIR)
