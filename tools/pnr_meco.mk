@@ -14,7 +14,7 @@ MECO_LIBERTY := $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MECO_START := $(BUILD)/compact/final
 
 .PHONY: meco-final meco-route
-meco-final: $(MECO_DIR)/final.def $(MECO_DIR)/final.v $(MECO_DIR)/final.gds
+meco-final: meco-sources $(MECO_DIR)/final.def $(MECO_DIR)/final.v $(MECO_DIR)/final.gds
 meco-route: $(MECO_DIR)/final.def
 
 $(MECO_DIR)/eco.sha256: $(MECO_SCRIPTS) $(MECO_START).def $(MECO_START).v $(MECO_SYNTH_DIR)/$(TOP).v \
