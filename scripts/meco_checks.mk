@@ -149,6 +149,7 @@ signoff-scripts-meco: $(MECO_PREREQ)
 	$(MAKE) $(MECO_HOLD) meco-footprint meco-footprint-fails
 	$(MAKE) $(MECO_HOLD) meco-structure meco-structure-fails
 	$(MAKE) $(MECO_HOLD) spare-report spare-report-fails
+	$(MAKE) $(MECO_HOLD) meco-paths meco-paths-fails meco-route-check-fails
 	$(MAKE) $(MECO_HOLD) views-meco-database
 	$(MAKE) $(MECO_HOLD) views-meco check-views-meco
 
@@ -178,3 +179,18 @@ meco-image: $(MECO_PREREQ)
 	$(OPENROAD) -gui -no_splash -exit scripts/meco_image.tcl > $(MECO_IMAGE_DIR)/image.log 2>&1 \
 		|| { tail -n 20 $(MECO_IMAGE_DIR)/image.log; exit 1; }
 	@grep '^meco image' $(MECO_IMAGE_DIR)/image.log
+
+# PATHS THROUGH THE SPARES
+# The worst setup and hold path through each spare, at slow and fast, from
+# the patch stage's timing; a report that can't be read stops it.
+.PHONY: meco-paths meco-paths-fails
+meco-paths: $(MECO_PREREQ)
+	$(PYTHON) scripts/meco_paths.py --report $(MECO_DIR)/reports/final.rpt --out $(MECO_DIR)/spare_paths.tsv
+
+meco-paths-fails:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/meco_paths.py --report tests/cases/meco_paths_unparsed.rpt --out $(BUILD)/meco_paths_bad.tsv \
+	    > $(BUILD)/meco_paths_bad.log 2>&1; then \
+	  echo "meco-paths-fails: tests/cases/meco_paths_unparsed.rpt was accepted"; exit 1; fi
+	@grep -q 'unparsed path' $(BUILD)/meco_paths_bad.log || { cat $(BUILD)/meco_paths_bad.log; exit 1; }
+	@echo "meco-paths-fails: refused as expected"
