@@ -517,3 +517,86 @@ the plan:
      - the tap rounds in the clock-tree stage report of run compact-08 (one
        round, no clock net repaired), the clock report's SRAM leads and the
        hold of run signoff-compact-03
+
+Review of the metal revision
+----------------------------
+
+After release 1.2.1 the requirements, the plan's section on the compact
+derivative's revision 1, its limits, the specification's compact and
+spare-cell sections, the interface's registers, the detector's age tick, the
+front end's register read-back, the testbench's age model and configuration
+test, the shared SDC and the sign-off command's help on the frozen,
+equivalence and ECO items were read. No flow, simulation or sign-off was run
+for the review. Five findings were taken into the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MR-1
+     - high
+     - The testbench's detector model treats an interval of 0 as 1. With an
+       age limit of 1 it expects every entry aged out 17 cycles after the
+       write, so a new stream must open, which revision 1 rightly refuses.
+       The new test would fail on a correct design and its failure on
+       revision 0 would prove nothing. The configuration test also expects
+       index 7 to read 0.
+     - Patch exactly those expectations for revision 1 (no age step at
+       interval 0 once the write has settled, index 7 reads 1). Make the idle
+       of more than 65,552 cycles after the last open a run of its own,
+       measure the bench's total time, and show the failure on revision 0 at
+       the register 11 count and the replaced entry.
+     - ``eco/meco/tb.patch``; ``make meco-bench`` (12 runs pass on the
+       patched RTL, 11.2 s of simulation); ``make meco-age-off-fails`` on the
+       frozen RTL and ``make meco-age-off-fails-netlist`` on the compact
+       netlist, each failing at cycle 65,799 (register 11) and 66,001 (entry
+       0 replaced) and nowhere else; the bench of run signoff-meco-01
+   * - MR-2
+     - high
+     - The interval bits cross from the front region to the detector mostly
+       on Metal4 and Metal5, because half of Metal2 and 40% of Metal3 are kept
+       back. Routing every touched net again destroys those shapes and
+       changes the held layers, and a held tie net keeps its wire on a spare
+       input that the revision moves to a signal, which shorts the two.
+     - Keep every shape of every net; branch a new load on Metal1 to Metal3
+       from a piece that reaches its driver below Metal4; a net that loses a
+       pin loses only that pin's branch, and nothing is left on a tie net.
+     - the router sees the released wires as held wiring (``eco/meco``);
+       ``splice.py`` keeps every released statement and refuses wiring above
+       Metal3; the frozen check (base layers, Metal4 to TopMetal1), routing,
+       antenna, DRC and LVS of run signoff-meco-01
+   * - MR-3
+     - medium
+     - Equivalence compares register by register, so a spare taken off its
+       tie with its output left open, or a spare buffer put in series, changes
+       no compare point: a footprint check on equivalence alone passes such a
+       netlist.
+     - Beside the equivalence footprint, a structural comparison holds the
+       spares off their ties and the nets whose pins changed to the patch's
+       change list; both are seen to refuse a bad netlist of each kind.
+     - ``make meco-footprint meco-footprint-fails meco-structure
+       meco-structure-fails`` (the footprint passes both unlisted bad
+       netlists, the structure check refuses them)
+   * - MR-4
+     - medium
+     - The shared constraints hold fanout to 8 and repair split the wide
+       nets into leaves of up to 8 loads; a spare input on a full leaf makes
+       9, which fails the electrical check, and no buffer may be added.
+     - Tap a leaf with 7 loads or fewer, or go through the cluster's spare
+       buffer; the spare report gives each tapped net's fanout, load and slew.
+     - ``map.py`` refuses a tap over 8 loads; ``make spare-report`` (13 nets,
+       at most 8 loads) and its fanout refusal; the electrical check of run
+       signoff-meco-01
+   * - MR-5
+     - low
+     - ``make signoff`` with a fifth level stops at once, because the
+       scheduler refuses a level without a measured peak.
+     - Measure the level's sign-off peak once, enter it in the memory table
+       before the release call, and give the release call's measured time.
+     - run meco-01 (16,984 MiB at 4 threads) in
+       ``scripts/signoff_memory.txt``; the CI step signoff-slots-bad-input
