@@ -507,13 +507,47 @@ clocked by ``clk_core`` on the tree, with D low and RESET_B high straight
 from the cluster's tie cells, and are in no scan chain, so a change that uses one must also
 decide its scan. The spare cells are in the netlist views.
 
+Compact derivative, revision 1
+------------------------------
+
+``viterbo_spe_compact_meco`` is the compact derivative's first metal
+revision. Software sees two changes (``doc/interface.rst``, Revisions): an
+age interval of 0 stops ageing, and register 7 reads 1, so software tells the
+revisions apart by reading register 7 (0 on revision 0). Everything else at
+the ports is unchanged: pins, pin order, layers, timing budgets, the clock
+tree and its sinks (the clock report holds all 8,296 sinks within 5 ps of
+the compact database at both corners), the scan chains and the supplies.
+A chip that took the compact derivative's views takes revision 1's in their
+place; the outline, pins and pin table are the same.
+
+The change is made in metal only, on the spare cells of the compact
+database:
+
+* Cells: six spares in four clusters, no cell added, removed, resized or
+  moved, fill included. ``spare_17`` (an ``inv_2`` and a ``nor2_2``) forms
+  ``interval == 0`` from two nets of the interval's decrement,
+  ``spare_16`` (an ``inv_2`` and a ``nor2_2``) gates the age tick with it,
+  ``spare_03`` (a ``nand2_2``) decodes index 7 from the read-back decode, and
+  ``spare_01`` (the ``mux2_1``) passes the read strobe into bit 0 of the
+  read-back stage for index 7.
+* Wires: seven released nets get a branch, six nets are new, and four tie
+  nets and two released nets lose the branch of a pin that left them. Every
+  other shape is the released one. New wiring lies on Metal1 to Metal3 with
+  Via1 and Via2 only, so the revision needs five new masks: Metal1, Via1,
+  Metal2, Via2 and Metal3.
+* Spares left for a next revision: 510 of 516, with every cluster but the
+  four above complete (``make spare-report`` lists them by cluster and type).
+  Each cluster's used cells are the ones whose pins no tie wire covers once
+  they leave it; on the cells left, a tie wire still runs over some inputs,
+  which a later revision must route around or avoid.
+
 Rebuilding
 ----------
 
 From a clean checkout, ``make signoff`` synthesizes, lays out the base, runs
-the ECO rounds of both grades and lays out the compact derivative, one after
-another, and then signs off the four levels, each with its own checks and its
-views. A level's sign-off run peaks at 16 to 18 GiB (``SIGNOFF_MEMORY``), so
+the ECO rounds of both grades, lays out the compact derivative and makes its
+revision 1, one after another, and then signs off the five levels, each with
+its own checks and its views. A level's sign-off run peaks at 16 to 18 GiB (``SIGNOFF_MEMORY``), so
 the levels go side by side only as far as the memory available at the start
 allows: two on a 47 GB machine, at 4 threads each. The build repeats byte for byte at the pinned thread
 count (runs route-02 and release-1.2). ``make final``, ``make eco``, ``make

@@ -301,3 +301,30 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean at every level
      - SIGNOFF PASS at all four levels, exit 0, 83 min, 27,940 MiB peak
      - `release-1.2.1 <release-1.2.1.rst>`_
+   * - meco-01
+     - first full sign-off of revision 1, working tree at 737682a
+     - (+0.497 at 8.3333 ns)
+     - 0
+     - +0.056
+     - not applicable
+     - Metal2 faults where tie wires were cut back
+     - SIGNOFF FAIL: routing, drc, parasitics (and record); peak 16,984 MiB at 4 threads
+     - `meco-01 <meco-01.rst>`_
+   * - meco-02
+     - routing, parasitics and antenna of the fixed patch
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - routing 6 of 6
+     - SIGNOFF PARTIAL, the three checks pass
+     - `meco-01 <meco-01.rst>`_
+   * - signoff-meco-01
+     - full sign-off of revision 1, clean checkout of 4a1cf6e
+     - (+0.497 at 8.3333 ns)
+     - 0
+     - +0.056
+     - not applicable
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 30 checks; every own check passes
+     - `signoff-meco-01 <signoff-meco-01.rst>`_

@@ -30,6 +30,22 @@ viterbo_spe_compact,setup_slack_ns,0.496519
 viterbo_spe_compact,synth_cells,44649
 viterbo_spe_compact,timed_endpoints,39359
 viterbo_spe_compact,wire_length_um,5.0584e+06
+viterbo_spe_compact_meco,bench_cycles,24326
+viterbo_spe_compact_meco,bench_host_beats_per_cycle,0.9995
+viterbo_spe_compact_meco,cell_area_um2,994262
+viterbo_spe_compact_meco,core_area_um2,3.86804e+06
+viterbo_spe_compact_meco,die_area_um2,3.95629e+06
+viterbo_spe_compact_meco,die_aspect,1.59233
+viterbo_spe_compact_meco,excepted_endpoints,4788
+viterbo_spe_compact_meco,exceptions,6
+viterbo_spe_compact_meco,hold_slack_ns,0.055808
+viterbo_spe_compact_meco,max_delays_ns,24.1667
+viterbo_spe_compact_meco,period_ns,8.3333
+viterbo_spe_compact_meco,power_mw,65.99
+viterbo_spe_compact_meco,setup_slack_ns,0.496519
+viterbo_spe_compact_meco,synth_cells,44409
+viterbo_spe_compact_meco,timed_endpoints,39359
+viterbo_spe_compact_meco,wire_length_um,5.05966e+06
 viterbo_spe_eco,bench_cycles,24326
 viterbo_spe_eco,bench_host_beats_per_cycle,0.9995
 viterbo_spe_eco,cell_area_um2,987369

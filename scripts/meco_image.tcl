@@ -77,7 +77,7 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 foreach {image area} $::env(MECO_IMAGE_AREAS) {
   set file [file normalize $image]
   file delete $file
-  save_image -area $area -width 1400 $file
+  save_image -area $area -width 900 $file
   if {![file exists $file]} {
     error "meco image: $file was not written"
   }

@@ -9,7 +9,10 @@ It is one flat level with one clock (`clk_core`), full scan and 12 SRAMs. The
 base is signed off at 115 MHz, and two timing ECO databases on the same
 layout at 120 MHz and 130 MHz. A compact derivative lays the same netlist out
 again at 120 MHz on 85% of the base's die, with spare cells for metal-only
-changes; its layout picture is in run compact-08.
+changes; its layout picture is in run compact-08. Its first metal revision,
+`viterbo_spe_compact_meco`, stops ageing at an age interval of 0 and reads
+its revision in register 7, on six spare cells and five new masks (Metal1 to
+Metal3, Via1, Via2).
 
 ![Layout of the 130 MHz database: eight staging banks in two columns at the top left, the volume table below them, the free list, stripe table and reorder SRAM on the right, and the logic band along the south edge coloured by unit](doc/layout.png)
 
@@ -52,33 +55,35 @@ release-1.0).
 
 ## Targets and results
 
-All four levels come from the RTL of commit `9bccee8`. The base and the
+The four released levels come from the RTL of commit `9bccee8`. The base and the
 120 MHz database were built and signed off from a clean checkout of commit
 `68dd6fe` with an empty build folder (runs signoff-03 and signoff-eco-01), the
 130 MHz database from a clean checkout of commit `55bcb0e` (run
 signoff-eco130-01), whose build repeats the other two byte for byte, and the
 compact derivative from a clean checkout of commit `7c70f4f` (run
-signoff-compact-03, the layout of run compact-08). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+signoff-compact-03, the layout of run compact-08), and its revision 1 from a
+clean checkout of commit `4a1cf6e` with the patched RTL of `eco/meco/`
+(run signoff-meco-01). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 3% setup uncertainty, hold at the fast corner (1.32 V, -40 C), in the
 functional and the shift mode.
 
-| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | Compact, 120 MHz |
-|---|---|---|---|---|---|
-| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.497 ns, hold +0.056 ns (signoff-compact-03) |
-| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.424 ns setup, +0.093 ns hold (signoff-compact-03) |
-| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) | not an ECO: laid out again by the flow |
-| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.070 ns of the mean, SRAM leads 0.47 to 0.60 ns, worst clock-pin slew 51.1 ps at typical (signoff-compact-03) |
-| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,221 placed without fill, 516 of them spare cells (signoff-compact-03) |
-| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged | 12, arranged again (specification, compact derivative) |
-| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-03) |
-| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% | 62.6% at the start, 66.1% routed |
-| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-03) |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) |
-| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) |
-| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) |
-| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) |
-| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) |
+| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | Compact, 120 MHz | Compact rev. 1, 120 MHz |
+|---|---|---|---|---|---|---|
+| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.497 ns, hold +0.056 ns (signoff-compact-03) | setup +0.497 ns, hold +0.056 ns (signoff-meco-01) |
+| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.424 ns setup, +0.093 ns hold (signoff-compact-03) | as the compact derivative (same pins and tree) |
+| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) | not an ECO: laid out again by the flow | metal only: 0 cells added, removed, resized or moved, 6 spares taken, 17 nets rerouted (signoff-meco-01) |
+| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.070 ns of the mean, SRAM leads 0.47 to 0.60 ns, worst clock-pin slew 51.1 ps at typical (signoff-compact-03) | all 8,296 sinks within 5 ps of the compact database (signoff-meco-01) |
+| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,221 placed without fill, 516 of them spare cells (signoff-compact-03) | 59,221, the compact derivative's; 510 spares left |
+| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged | 12, arranged again (specification, compact derivative) | 12, placement unchanged |
+| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-03) | same (frozen check) |
+| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% | 62.6% at the start, 66.1% routed | 66.1% routed |
+| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-03) | 0.9995 (signoff-meco-01) |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) | 0.049% VDD, 0.049% VSS (signoff-meco-01) |
+| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) | 0 markers, clean (signoff-meco-01) |
+| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) | 100% and 100% on the patched RTL, the base's exclusion (signoff-meco-01) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) |
+| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) | 66.0 mW at 120 MHz (signoff-meco-01) |
+| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) | views check passed (signoff-meco-01 build) |
 
 ## Status
 
@@ -121,12 +126,27 @@ Closed:
   passes: floorplan with 11 bad cases and release 1.2's layout refused,
   clock report, scan shift with the spare flops skipped, floorplan budget,
   crossing report, and the views check at all three corners.
+- Revision 1 of the compact derivative, `viterbo_spe_compact_meco`
+  (`eco/meco/`, runs meco-01 and signoff-meco-01): the RTL and testbench
+  patches applied to copies by make, the reference model and the
+  specification with both revisions, and a scripted metal-only stage on the
+  released compact database. Six spares in four clusters carry the change,
+  seven released nets get a branch on Metal1 to Metal3 from a piece that
+  reaches their driver below Metal4, and every other shape is the released
+  one. SIGNOFF PASS with 30 checks, frozen included (0 cells changed,
+  Metal4 to TopMetal1 and the base layers unchanged), and every own check
+  passes: the compact floorplan check, the clock report against the compact
+  database, scan shift, the footprint by the equivalence tool (exactly
+  `age_tick` and `read_stage_value[0]` differ), the structural comparison
+  against the change list, the spare report, the paths through the spares
+  and the views, each with its bad inputs refused.
 - `make signoff` runs the levels side by side only as far as the measured
   peaks (16.4 to 19.3 GiB a level, run memory-01) fit in the memory
   available at the start: two on a 47 GB machine.
-- CI runs the early constraint check on all four levels, the compact flow
-  through global placement with its floorplan check, and the sign-off
-  scheduler's refusal of bad inputs.
+- CI runs the early constraint check on all five levels, the compact flow
+  through global placement with its floorplan check, revision 1's bench on
+  the patched RTL and its age_off run failing on the frozen RTL, and the
+  sign-off scheduler's refusal of bad inputs.
 
 Open and weaknesses:
 
@@ -162,6 +182,15 @@ Open and weaknesses:
   the final layout passes (634 within 120 um, signoff-compact-03 build).
 - The compact level's memory peak was taken at 8 threads (signoff-compact-03)
   and stands as the bound of its 4-thread run.
+- Revision 1: the tie wires that still run over many unused spare inputs
+  leave fewer clusters usable for a gate than the 510 spares suggest; the
+  patch takes only spares whose pins no tie wire covers once they leave it.
+  The slack of the paths through the spares comes from the patch stage's
+  extraction, which reads the block's worst path 13 ps under the sign-off.
+  The splice's check that every changed net is one piece was seen to refuse
+  the cut-back of run meco-01, a build result, and has no written bad input.
+  Mutant survivor 4 still has no test; the patched bench, at its twelve-run
+  cap, does not add one.
 - The compact flow keeps back fewer routing tracks than the base's (50%,
   40%, 10%, 10% on Metal2 to Metal5), so the global-route overflow figures of
   the two are not on one scale; neither has an edge short of real tracks.
@@ -190,26 +219,29 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's test, the sign-off command on lock, design, bench, coverage
 and mutants, the flow through global placement, the floorplan check and its
 failure on a bad input, equivalence of the placed netlist with the RTL, the
-early constraint check of all four levels, the compact derivative's flow
-through global placement and its floorplan check, the scan shift simulation,
-the four-state check, the ECO change count and the endpoint classes of the
-ECO records on their written bad inputs, and the sign-off scheduler on its
-bad inputs. A clean clone passed 25 of 25
-steps in 7 min 37 s at commit 9b3024e.
+early constraint check of all five levels, the compact derivative's flow
+through global placement and its floorplan check, revision 1's bench on the
+patched RTL, its age_off run failing on the frozen RTL and its branch check
+on a bad report, the scan shift simulation, the four-state check, the ECO
+change count and the endpoint classes of the ECO records on their written
+bad inputs, and the sign-off scheduler on its bad inputs. A clean clone
+passed 25 of 25 steps in 7 min 37 s at commit 9b3024e, before revision 1's
+steps were added.
 
-`make signoff` rebuilds all four databases from a clean checkout, one after
-another, and then runs the four levels' sign-off runs and own checks, the
+`make signoff` rebuilds all five databases from a clean checkout, one after
+another, and then runs the five levels' sign-off runs and own checks, the
 hand-off views included, as many side by side as the measured peaks in
 `scripts/signoff_memory.txt` fit in the memory available at the start, at
-four threads each (`SIGNOFF_SHARE`). On a clean checkout of bff36d3 on a
-15-core, 47 GB machine it ran two at a time and took 83 min 20 s, 16 of them
-building the databases, with a peak of 27,940 MiB (run release-1.2.1).
-`make signoff-compact` builds and signs off the
-compact derivative alone, and `make signoff-eco130` the 130 MHz grade (with
-the base and the 120 MHz database it starts from). Other targets: `make help`
-lists them (`synth`, `final`, `eco`, `eco130`, `compact-final`, `views`,
-`check-views`, `clock-report`, `floorplan-budget`, `layout-image`, `model`
-and more).
+four threads each (`SIGNOFF_SHARE`). On a clean checkout of bff36d3 (four
+levels) on a 15-core, 47 GB machine it ran two at a time and took 83 min
+20 s, 16 of them building the databases, with a peak of 27,940 MiB (run
+release-1.2.1). `make signoff-meco` builds and signs off revision 1 alone
+(with the compact database it starts from), `make signoff-compact` the
+compact derivative, and `make signoff-eco130` the 130 MHz grade (with the
+base and the 120 MHz database it starts from). Other targets: `make help`
+lists them (`synth`, `final`, `eco`, `eco130`, `compact-final`,
+`meco-final`, `meco-bench`, `views`, `check-views`, `clock-report`,
+`floorplan-budget`, `layout-image`, `meco-image`, `model` and more).
 
 The project needs the `signoff` command, the four flow tools described in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence),
@@ -226,7 +258,7 @@ Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
 | `doc/` | specification, interface, review table, integration notes |
 | `constraints/` | SDC for both modes, and the 130 MHz port budgets |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; the compact derivative's floorplan, regions, placement and spare cells in `flow/compact/`; hand-off view scripts in `flow/views/` |
-| `eco/` | the timing ECO round and its settings per level |
+| `eco/` | the timing ECO round and its settings per level; revision 1's RTL and testbench patches, gate-level patch and metal-only stage in `eco/meco/` |
 | `tools/` | tool-specific make includes, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `scripts/` | CI driver, the project's own checks (floorplan, clock, scan shift, ECO change count, views), floorplan budget and congestion map, layout picture |
