@@ -149,7 +149,7 @@ signoff-scripts-meco: $(MECO_PREREQ)
 	$(MAKE) $(MECO_HOLD) meco-footprint meco-footprint-fails
 	$(MAKE) $(MECO_HOLD) meco-structure meco-structure-fails
 	$(MAKE) $(MECO_HOLD) spare-report spare-report-fails
-	$(MAKE) $(MECO_HOLD) meco-paths meco-paths-fails meco-route-check-fails
+	$(MAKE) $(MECO_HOLD) meco-paths meco-paths-fails meco-route-check-fails meco-splice-fails
 	$(MAKE) $(MECO_HOLD) views-meco-database
 	$(MAKE) $(MECO_HOLD) views-meco check-views-meco
 
@@ -194,3 +194,21 @@ meco-paths-fails:
 	  echo "meco-paths-fails: tests/cases/meco_paths_unparsed.rpt was accepted"; exit 1; fi
 	@grep -q 'unparsed path' $(BUILD)/meco_paths_bad.log || { cat $(BUILD)/meco_paths_bad.log; exit 1; }
 	@echo "meco-paths-fails: refused as expected"
+
+# The splice must refuse a changed net that no longer joins all its pins by
+# overlapping shapes: the cut-back of run meco-01.
+.PHONY: meco-splice-fails
+meco-splice-fails: $(MECO_PREREQ)
+	@mkdir -p $(MECO_CASES_DIR)
+	$(PYTHON) scripts/meco_splice_case.py --pruned $(MECO_DIR)/pruned.json --case tests/cases/meco_splice_piece_cut.txt \
+		--out $(MECO_CASES_DIR)/splice_pruned.json
+	@if cd eco/meco && $(PYTHON) splice.py --def $(abspath $(BUILD)/compact/final.def) \
+	    --routed $(abspath $(MECO_DIR))/routed.def --connections $(abspath $(MECO_DIR))/connections.json \
+	    --pruned $(abspath $(MECO_CASES_DIR))/splice_pruned.json --lef $(MECO_LEFS) \
+	    --out $(abspath $(MECO_CASES_DIR))/splice.def --wires $(abspath $(MECO_CASES_DIR))/splice_wires.tsv \
+	    > $(abspath $(MECO_CASES_DIR))/splice.log 2>&1; then \
+	  echo "meco-splice-fails: tests/cases/meco_splice_piece_cut.txt was accepted"; exit 1; fi
+	@grep -q 'spare_03_low: its pins and wires are not one piece' $(MECO_CASES_DIR)/splice.log \
+		|| { cat $(MECO_CASES_DIR)/splice.log; exit 1; }
+	@grep 'splice:' $(MECO_CASES_DIR)/splice.log
+	@echo "meco-splice-fails: refused as expected"

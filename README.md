@@ -187,8 +187,6 @@ Open and weaknesses:
   patch takes only spares whose pins no tie wire covers once they leave it.
   The slack of the paths through the spares comes from the patch stage's
   extraction, which reads the block's worst path 13 ps under the sign-off.
-  The splice's check that every changed net is one piece was seen to refuse
-  the cut-back of run meco-01, a build result, and has no written bad input.
   Mutant survivor 4 still has no test; the patched bench, at its twelve-run
   cap, does not add one.
 - The compact flow keeps back fewer routing tracks than the base's (50%,
