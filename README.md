@@ -223,8 +223,7 @@ patched RTL, its age_off run failing on the frozen RTL and its branch check
 on a bad report, the scan shift simulation, the four-state check, the ECO
 change count and the endpoint classes of the ECO records on their written
 bad inputs, and the sign-off scheduler on its bad inputs. A clean clone
-passed 25 of 25 steps in 7 min 37 s at commit 9b3024e, before revision 1's
-steps were added.
+passed 29 of 29 steps in 11 min 16 s at commit f3c5cdf.
 
 `make signoff` rebuilds all five databases from a clean checkout, one after
 another, and then runs the five levels' sign-off runs and own checks, the
