@@ -328,3 +328,12 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean
      - SIGNOFF PASS, 30 checks; every own check passes
      - `signoff-meco-01 <signoff-meco-01.rst>`_
+   * - release-1.3
+     - make signoff --release, one call, clean checkout of f3c5cdf
+     - every level met
+     - 0
+     - every level met
+     - not applicable
+     - 0 DRC, LVS clean at every level
+     - SIGNOFF PASS at all five levels, exit 0, 109 min, 26,600 MiB peak
+     - `release-1.3 <release-1.3.rst>`_

@@ -23,6 +23,18 @@ SRAMs are pale green and labelled; standard cells are coloured by unit
 
 ## Releases
 
+Release 1.3 is commit `f3c5cdf`. It adds revision 1 of the compact
+derivative, `viterbo_spe_compact_meco`, made in metal only on release
+1.2.1's compact database (run signoff-meco-01); the four earlier databases
+are release 1.2.1's. `make signoff SIGNOFF_FLAGS=--release`, run once as one
+call on a clean checkout of that commit with an empty build folder and an
+empty HOME on a 15-core, 47 GB machine, gave **SIGNOFF PASS** at all five
+levels with the record check holding every main figure within 2% of
+`runs/signoff.csv`, rebuilt the four earlier databases byte for byte, passed
+every own check and ended with exit 0. It ran two levels side by side and
+took 108 min 47 s, with a peak of 26,600 MiB (run release-1.3). The
+commit's own CI passed 29 of 29 steps.
+
 Release 1.2.1 is commit `bff36d3`. It replaces release 1.2's compact
 derivative with the layout of run compact-08 (port stages at their pins, the
 clock tree held at the typical corner, direct spare ties); the three other
@@ -229,10 +241,10 @@ passed 29 of 29 steps in 11 min 16 s at commit f3c5cdf.
 another, and then runs the five levels' sign-off runs and own checks, the
 hand-off views included, as many side by side as the measured peaks in
 `scripts/signoff_memory.txt` fit in the memory available at the start, at
-four threads each (`SIGNOFF_SHARE`). On a clean checkout of bff36d3 (four
-levels) on a 15-core, 47 GB machine it ran two at a time and took 83 min
-20 s, 16 of them building the databases, with a peak of 27,940 MiB (run
-release-1.2.1). `make signoff-meco` builds and signs off revision 1 alone
+four threads each (`SIGNOFF_SHARE`). On a clean checkout of f3c5cdf on a
+15-core, 47 GB machine it ran two at a time and took 108 min 47 s, about
+15 of them building the databases, with a peak of 26,600 MiB (run
+release-1.3). `make signoff-meco` builds and signs off revision 1 alone
 (with the compact database it starts from), `make signoff-compact` the
 compact derivative, and `make signoff-eco130` the 130 MHz grade (with the
 base and the 120 MHz database it starts from). Other targets: `make help`
