@@ -11,6 +11,7 @@ PNR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl
 PNR_COMPACT_DIR := $(BUILD)/compact
 PNR_COMPACT_CI_DIR := $(PNR_COMPACT_DIR)/ci
+PNR_LP_DIR := $(BUILD)/lp
 PNR_COMPACT_COMMON := flow/compact/settings.tcl flow/compact/load.tcl $(PNR_COMMON)
 PNR_VIEWS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(PNR_PLATFORM)/setRC.tcl $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -35,15 +36,20 @@ compact-ci-flow: $(PNR_COMPACT_CI_DIR)/placed.def
 # alone starts nothing.
 # $(call pnr_stage,DIR,STAGE,SCRIPT,PREVIOUS,INPUTS)
 # The compact derivative's stages run the scripts in flow/compact.
-pnr_compact = $(filter $(PNR_COMPACT_DIR) $(PNR_COMPACT_CI_DIR),$1)
+# The low-power stepping runs the compact's scripts from its own folder, except
+# where flow/lp has a script of the same name.
+pnr_lp = $(filter $(PNR_LP_DIR),$1)
+pnr_compact = $(filter $(PNR_COMPACT_DIR) $(PNR_COMPACT_CI_DIR) $(PNR_LP_DIR),$1)
 pnr_flow = $(if $(pnr_compact),flow/compact,flow)
 pnr_common = $(if $(pnr_compact),$(PNR_COMPACT_COMMON),$(PNR_COMMON))
+pnr_script = $(or $(if $(pnr_lp),$(wildcard flow/lp/$2.tcl)),$(pnr_flow)/$2.tcl)
+pnr_netlist = $(if $(pnr_lp),$(LP_NETLIST),$(PNR_NETLIST))
 
 define pnr_stage
-$1/$2.sha256: pnr-inputs $(if $4,$1/$4.sha256) $5 $(pnr_flow)/$3.tcl $(pnr_common)
+$1/$2.sha256: pnr-inputs $(if $4,$1/$4.sha256) $5 $(call pnr_script,$1,$3) $(pnr_common)
 	@mkdir -p $$(@D)
 	@{ echo "$2 threads $(PNR_THREADS)"; $(PNR_TOOL) --version; \
-	   $(if $4,cat $1/$4.sha256;) sha256sum $5 $(pnr_flow)/$3.tcl $(pnr_common); } > $$@.new.$$$$$$$$; \
+	   $(if $4,cat $1/$4.sha256;) sha256sum $5 $(call pnr_script,$1,$3) $(pnr_common); } > $$@.new.$$$$$$$$; \
 	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 
 $1/$2.odb: $1/$2.sha256 $(if $4,| $1/$4.odb)
@@ -52,9 +58,9 @@ $1/$2.odb: $1/$2.sha256 $(if $4,| $1/$4.odb)
 	@rm -f $$@
 	@start=$$$$(date +%s); \
 	FLOW_DIR=$(CURDIR)/$(pnr_flow) RESULTS_DIR=$(abspath $1) REPORTS_DIR=$(abspath $1)/reports \
-	DESIGN_NAME=$(TOP) NETLIST=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
+	DESIGN_NAME=$(TOP) NETLIST=$(abspath $(pnr_netlist)) SDC_FILE=$(abspath $(PNR_SDC)) \
 	PDK=$(PDK) PLATFORM_DIR=$(PNR_PLATFORM) \
-	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(pnr_flow)/$3.tcl > $1/logs/$2.log 2>&1 \
+	$(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call pnr_script,$1,$3) > $1/logs/$2.log 2>&1 \
 		|| { rm -f $$@; tail -n 30 $1/logs/$2.log; exit 1; }; \
 	echo "pnr: $2 done in $$$$(( $$$$(date +%s) - start )) s"
 endef
@@ -94,7 +100,7 @@ PNR_GDS_CELLS := $(PNR_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach master,$(PNR_S
 PNR_GDS_LEFS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(foreach master,$(PNR_SRAMS),$(call pnr_view,$(master),lef))
 
-$(PNR_DIR)/final.gds $(PNR_COMPACT_DIR)/final.gds: %/final.gds: %/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
+$(PNR_DIR)/final.gds $(PNR_COMPACT_DIR)/final.gds $(PNR_LP_DIR)/final.gds: %/final.gds: %/final.def flow/merge_gds.py $(PNR_GDS_CELLS) $(PNR_GDS_LEFS)
 	@echo "gds: merging $@"
 	@rm -f $@
 	@start=$$(date +%s); \
@@ -130,4 +136,26 @@ $(call pnr_stages,$(PNR_COMPACT_CI_DIR),$(PNR_STAGES) placed:ci_checks:5_global,
 $(PNR_COMPACT_DIR)/final.def $(PNR_COMPACT_DIR)/final.v: $(PNR_COMPACT_DIR)/final.odb
 	@test -s $@
 $(PNR_COMPACT_CI_DIR)/placed.def $(PNR_COMPACT_CI_DIR)/placed.v: $(PNR_COMPACT_CI_DIR)/placed.odb
+	@test -s $@
+
+# LOW-POWER STEPPING
+# The stepping's netlist on the compact's floorplan, regions, pins and spares,
+# with its own stages in build/lp. Only the clock tree has a script of its own.
+LP_NETLIST := $(PNR_LP_DIR)/synth/$(TOP).v
+pnr_lp_inputs_1_floorplan = $(LP_NETLIST) $(PNR_SDC) $(PNR_SDC_HELPER) $(PNR_VIEWS)
+pnr_lp_inputs_2_pins = $(pnr_compact_inputs_2_pins)
+pnr_lp_inputs_5_global = $(pnr_compact_inputs_5_global)
+pnr_lp_inputs_6_place = $(pnr_compact_inputs_6_place)
+pnr_lp_inputs_7_cts = $(PNR_REPORTING) flow/lp/settings.tcl
+pnr_lp_inputs_8_groute = $(PNR_REPORTING)
+pnr_lp_inputs_final = $(pnr_inputs_final)
+$(call pnr_stages,$(PNR_LP_DIR),$(PNR_STAGES) 6_place:place:5_global 7_cts:clock_tree:6_place \
+	8_groute:global_route:7_cts 9_route:detail_route:8_groute final:final:9_route,pnr_lp_inputs_)
+
+.PHONY: lp-place lp-route lp-final
+lp-place: $(PNR_LP_DIR)/6_place.odb
+lp-route: $(PNR_LP_DIR)/9_route.odb
+lp-final: $(PNR_LP_DIR)/final.def $(PNR_LP_DIR)/final.gds
+
+$(PNR_LP_DIR)/final.def $(PNR_LP_DIR)/final.v: $(PNR_LP_DIR)/final.odb
 	@test -s $@
