@@ -1,0 +1,24 @@
+# LOW-POWER STEPPING CHECKS
+# The compact level's own checks on the stepping's database: the floorplan
+# held to the compact's settings, the clock report on its own tree, scan shift
+# through every chain and clock gate, and the hand-off views at all three
+# corners.
+LP_CHECKS_DIR ?= $(BUILD)/lp_checks
+
+# The stepping's files are taken as they stand, so that no check rebuilds them
+LP_HOLD = $(foreach file,final.odb final.v final.def final.gds,-o $(PNR_LP_DIR)/$(file))
+
+.PHONY: signoff-scripts-lp check-views-lp
+
+signoff-scripts-lp: lp-final
+	@mkdir -p $(LP_CHECKS_DIR)/clock $(LP_CHECKS_DIR)/scan
+	$(MAKE) $(LP_HOLD) check-floorplan-compact FLOORPLAN_DEF=$(PNR_LP_DIR)/final.def \
+		FLOORPLAN_COMPACT_LOG=$(LP_CHECKS_DIR)/check_floorplan.log
+	$(MAKE) $(LP_HOLD) clock-report CLOCK_DEF=$(PNR_LP_DIR)/final.def CLOCK_DIR=$(LP_CHECKS_DIR)/clock CLOCK_BASE=
+	$(MAKE) $(LP_HOLD) scan-shift-compact SCAN_NETLIST=$(PNR_LP_DIR)/final.v \
+		SCAN_STITCH_LOG=$(PNR_LP_DIR)/logs/5_global.log SCAN_DIR=$(LP_CHECKS_DIR)/scan
+	$(MAKE) $(LP_HOLD) views-lp check-views-lp
+
+check-views-lp: views-lp
+	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_LP_DB),$(VIEWS_LP_NAME),$(VIEWS_LP_PERIOD),$(VIEWS_LP_SPEF)) \
+		--work $(VIEWS_DIR)/check/$(VIEWS_LP_NAME)
