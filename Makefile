@@ -56,7 +56,11 @@ include scripts/early.mk
 include scripts/budget.mk
 include scripts/crossing.mk
 include eco/meco/sources.mk
+include eco/lp/sources.mk
 include scripts/meco_checks.mk
+include scripts/power_table.mk
+include scripts/lp_checks.mk
+include scripts/power_estimate.mk
 
 # SIGN-OFF GROUPS
 bench:
