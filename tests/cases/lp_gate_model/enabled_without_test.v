@@ -1,0 +1,19 @@
+// Deliberate test bug: the plain enable leaves out the test enable.
+module lp_gate_model (
+  input  wire       clk,
+  input  wire       rst_n,
+  input  wire       enable,
+  input  wire       test_enable,
+  input  wire [3:0] data,
+  output reg  [3:0] state
+);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= 4'd0;
+    end else if (enable) begin
+      state <= data;
+    end
+  end
+
+endmodule
