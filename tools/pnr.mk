@@ -12,6 +12,7 @@ PNR_COMMON := flow/settings.tcl flow/load.tcl flow/reports.tcl
 PNR_COMPACT_DIR := $(BUILD)/compact
 PNR_COMPACT_CI_DIR := $(PNR_COMPACT_DIR)/ci
 PNR_LP_DIR := $(BUILD)/lp
+PNR_LP_CI_DIR := $(PNR_LP_DIR)/ci
 PNR_COMPACT_COMMON := flow/compact/settings.tcl flow/compact/load.tcl $(PNR_COMMON)
 PNR_VIEWS := $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcell.lef \
 	$(PNR_PLATFORM)/setRC.tcl $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -38,8 +39,8 @@ compact-ci-flow: $(PNR_COMPACT_CI_DIR)/placed.def
 # The compact derivative's stages run the scripts in flow/compact.
 # The low-power stepping runs the compact's scripts from its own folder, except
 # where flow/lp has a script of the same name.
-pnr_lp = $(filter $(PNR_LP_DIR),$1)
-pnr_compact = $(filter $(PNR_COMPACT_DIR) $(PNR_COMPACT_CI_DIR) $(PNR_LP_DIR),$1)
+pnr_lp = $(filter $(PNR_LP_DIR) $(PNR_LP_CI_DIR),$1)
+pnr_compact = $(filter $(PNR_COMPACT_DIR) $(PNR_COMPACT_CI_DIR) $(PNR_LP_DIR) $(PNR_LP_CI_DIR),$1)
 pnr_flow = $(if $(pnr_compact),flow/compact,flow)
 pnr_common = $(if $(pnr_compact),$(PNR_COMPACT_COMMON),$(PNR_COMMON))
 pnr_script = $(or $(if $(pnr_lp),$(wildcard flow/lp/$2.tcl)),$(pnr_flow)/$2.tcl)
@@ -152,10 +153,15 @@ pnr_lp_inputs_final = $(pnr_inputs_final)
 $(call pnr_stages,$(PNR_LP_DIR),$(PNR_STAGES) 6_place:place:5_global 7_cts:clock_tree:6_place \
 	8_groute:global_route:7_cts 9_route:detail_route:8_groute final:final:9_route,pnr_lp_inputs_)
 
-.PHONY: lp-place lp-route lp-final
+$(call pnr_stages,$(PNR_LP_CI_DIR),$(PNR_STAGES) placed:ci_checks:5_global,pnr_lp_inputs_)
+
+.PHONY: lp-place lp-route lp-final lp-ci-flow
+lp-ci-flow: $(PNR_LP_CI_DIR)/placed.def
 lp-place: $(PNR_LP_DIR)/6_place.odb
 lp-route: $(PNR_LP_DIR)/9_route.odb
 lp-final: $(PNR_LP_DIR)/final.def $(PNR_LP_DIR)/final.gds
 
 $(PNR_LP_DIR)/final.def $(PNR_LP_DIR)/final.v: $(PNR_LP_DIR)/final.odb
+	@test -s $@
+$(PNR_LP_CI_DIR)/placed.def $(PNR_LP_CI_DIR)/placed.v: $(PNR_LP_CI_DIR)/placed.odb
 	@test -s $@
