@@ -600,3 +600,88 @@ for the review. Five findings were taken into the plan:
        before the release call, and give the release call's measured time.
      - run meco-01 (16,984 MiB at 4 threads) in
        ``scripts/signoff_memory.txt``; the CI step signoff-slots-bad-input
+
+Review of the low-power stepping
+--------------------------------
+
+After release 1.3 the requirements, the plan's section on the low-power
+stepping, its limits, the compact's sign-off instance table, the clock pin of
+every flop of the compact netlist, the front end's and the staging unit's
+registers, the flow's scan and clock tree scripts, the kit's clock gate in
+Liberty and the sign-off command's help on power and closing were read. No
+flow, simulation or sign-off was run for the review. Five findings were taken
+into the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LP-1
+     - high
+     - The budget counted every flop with more than 2 uW as ungated. The
+       reorder FIFO and the data stages already have gates, whose power is D
+       pins that follow broadcast buses; only 3,402 flops are ungated
+       (17.5 mW). With the FIFO out and a group rule of 8 flops shutting out
+       the per-volume registers, the named levers give about 7.7 mW against
+       the 8.0 mW needed.
+     - Rebuild the budget from the clock pin of every flop: slot state,
+       volume registers (two volumes may share a gate), counters, queue
+       entries, input buffers, command and configuration registers, about
+       10.9 mW, plus the leaf buffers that the gates stop; groups of at
+       least 4 flops; the FIFO and data stages are not levers.
+     - ``make power-table-compact`` on signoff-compact-03 and on the
+       stepping's run (by class, unit and group, before and after), the
+       specification's budget, and the sign-off's power goal
+   * - LP-2
+     - medium
+     - A slot-state gate enabled by a decode of the slot numbers alone misses
+       flush, which clears all 512 slots on every epoch write: a group with
+       no other event keeps its stale states, and the next allocation of such
+       a slot fires the allocation assertion. A retired slot returns on
+       ``update_valid`` with room, not on a fill.
+     - Every group's enable holds each synchronous clear and every event that
+       changes the group (flush, alloc, update, idle, drop of a slot in the
+       group).
+     - ``make lp-equiv`` (the stepping against revision 1, register by
+       register) and ``make lp-equiv-fails`` (flush dropped from the slot
+       enables, refused on ``state_low`` and ``state_high``); revision 1's
+       bench with its epoch writes
+   * - LP-3
+     - medium
+     - Gates inserted by the synthesis tool have no test enable, the flow's
+       scan step wires only flops, and the kit's Liberty marks the gate
+       dont_use for synthesis. Such gates leave their flops unshifted in
+       scan, and neither the sign-off's equivalence (scan enable held low)
+       nor its timing sees it.
+     - Every new gate is an instance of the project's clock-gate cell in the
+       RTL with ``scan_en`` as its test enable; synthesis inserts none.
+     - the synthesis cell count (245 gates, 63 of them the compact's), the
+       scan shift simulation of the level through all eight chains
+   * - LP-4
+     - medium
+     - The locked limits are a file that the project lacks, so the lock check
+       fails at every level in CI until it is copied; and reusing the
+       compact's scripts with changes would change the compact's stage stamps
+       and final DEF, on which revision 1 is spliced and frozen.
+     - Copy the locked files first, in a landing of their own; give the level
+       its own flow folder and stamps over the compact's, and keep the
+       compact's and revision 1's DEF and GDS at release 1.3's hashes.
+     - the commit of the locked limits, CI's lock check, ``flow/lp`` with
+       ``build/lp``, and the release call's byte-for-byte comparison
+   * - LP-5
+     - low
+     - The kit's only clock gate is drive 1 (105 ps out at 23 fF, 167 ps at
+       39 fF, typical), so a gate cannot drive its group of scan flops
+       against the 130 ps target, and the slow corner's gate delay (0.26 to
+       0.33 ns) against a ``buf_4`` leaf (0.18 ns) must be padded on the
+       ungated flops.
+     - A gate drives one buffer sized to its group, counted in the budget;
+       the arrival of gated against ungated flops is measured at slow and
+       fast before hold repair.
+     - the clock tree stage's gate buffer and arrival tables, the level's
+       clock report, and the sign-off's clocks and electrical checks

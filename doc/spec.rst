@@ -881,6 +881,188 @@ Setup margin
    to 94 ps off the sign-off's on the 120 MHz ECO, and the level is accepted
    on the sign-off's slack alone.
 
+Low-power stepping
+------------------
+
+The stepping ``viterbo_spe_compact_lp`` is the compact derivative's next full
+mask set. It has revision 1's function, the compact's outline, macros, pins,
+pin order, port strips, regions and spare grid, and the compact's limits with
+one more goal: at most 58.0 mW on the sustained sequential workload at
+8.3333 ns, functional mode, typical corner. The compact draws 66.0 mW there
+(run signoff-compact-03), so the stepping must save 8.0 mW.
+
+Where the power goes
+   ``scripts/power_table.py`` splits the sign-off's instance table by class,
+   unit and register group, tracing the clock pin of every flop back through
+   the routed netlist. On signoff-compact-03 it gives:
+
+.. list-table:: Compact derivative power by class (signoff-compact-03, mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mW
+   * - SRAMs
+     - 12
+     - 24.26
+   * - Flops without a gate (86 spare flops, 0.55 mW)
+     - 3,402
+     - 17.52
+   * - Flops behind the 63 gates
+     - 4,817
+     - 7.19
+   * - Clock tree (510 ``buf_4`` leaves 4.74 mW)
+     - 2,368
+     - 9.89
+   * - Clock gates
+     - 63
+     - 0.16
+   * - Logic
+     - about 48,600
+     - 6.97
+
+..
+
+   An ungated flop that holds draws about 4.7 uW at its clock pin alone. The
+   flops behind the existing gates draw mostly through D pins that follow
+   broadcast buses (the reorder FIFO's input, the bank write bus), so more
+   gating does not reach that power, and those units are not levers.
+
+Gated groups
+   A group holds at least 4 flops. Each gate's enable holds every event that
+   changes a register of its group and every synchronous clear, so that with
+   the gate closed each register's revision-1 next state is its present
+   state. The ``if`` of each register stays inside its block, so an enable
+   may be wider than the register's own. Registers keep their names.
+
+.. list-table:: Groups put behind new gates (flop power from signoff-compact-03)
+   :header-rows: 1
+   :widths: 22 8 8 36 26
+
+   * - Group
+     - Gates
+     - Flops
+     - Enable
+     - Compact mW
+   * - Slot state, four slots a group (``state_low``, ``state_high``)
+     - 128
+     - 1,024
+     - flush, or alloc, update, idle or drop of a slot of the group (slot
+       number bits 8 to 2)
+     - 4.68
+   * - Host-command input buffer entries
+     - 2
+     - 152
+     - the push into that entry
+     - 0.77
+   * - Command register (flags, index, data)
+     - 1
+     - 80
+     - ``buffer_pop``
+     - 0.40
+   * - Configuration registers, one gate each
+     - 6
+     - 76
+     - ``register_write`` at that index
+     - 0.39
+   * - Volume state, two volumes a gate (enable, written, generation)
+     - 32
+     - 384
+     - ``enable_write``, or a table write to either volume
+     - 1.98
+   * - Event counters
+     - 8
+     - 256
+     - the counter's event
+     - 1.32
+   * - Read-back queue entries
+     - 4
+     - 256
+     - ``read_late_valid`` at that write pointer
+     - 1.32
+   * - Read-back queue pointers and counts
+     - 1
+     - 10
+     - ``read_late_valid``, ``queue_pop`` or ``config_read``
+     - 0.05
+   * - Total
+     - 182
+     - 2,238
+     -
+     - 10.91
+
+..
+
+   A retired slot returns on ``update_valid`` with room, and every slot clears
+   on the flush of an epoch write, so the slot gates open on ``update_valid``
+   and on ``flush`` whatever the slot. Registers that load every cycle
+   (``read_stage_value``, ``read_late_value``, ``rd_lba``, the completion pin
+   registers) are left alone, because a gate would change what they hold.
+
+Enable sources
+   The gate's clock pin leads its flops by its subtree, so an enable has
+   less than a cycle. Every enable comes from registers through a few levels
+   of logic: ``flush`` (a reorder flop), ``alloc_valid`` and ``alloc_slot``
+   (the issuer's reorder write register), ``update_valid`` and
+   ``update_slot`` (staging flops), ``idle_*`` and ``drop_*`` (reorder flops),
+   and in the front end the buffer pointers, ``command_valid``,
+   ``command_index``, ``flush_req`` and ``queue_reserved``. Two enables take
+   longer paths: the input buffer's push holds the ``hc_valid`` port (4.2 ns
+   of input budget), and the counter of dropped reads holds the volume table
+   lookup of ``read_dropped``. The sign-off's gating check at the slow corner
+   judges them all.
+
+Gates and buffers
+   Every new gate is an instance of ``spe_clock_gate`` (``sg13g2_slgcp_1``)
+   in the RTL, with ``scan_en`` as test enable, as the compact's 63 are. The
+   synthesis script infers none, the scan step wires only flops, and the
+   kit's Liberty marks the cell dont_use for synthesis. The kit's only gate is
+   drive 1 (105 ps out at 23 fF typical), so each new gate drives one buffer.
+   Where the tree builder left one buffer below a gate, that buffer and its
+   size stay, since a smaller one would delay the branch against the balanced
+   tree (run lp-03). Where it left several loads or flops, one buffer takes
+   them all, the smallest of ``buf_1`` to ``buf_8`` that holds the slew
+   target at its loads.
+
+Clock tree
+   The tree keeps the compact's targets: 130 ps of clock-pin slew at the
+   typical corner in the flow (the sign-off allows 150 ps), clusters of 8
+   sinks within 100 um, 0.15 ns of skew asked of the builder, and each SRAM's
+   clock about 0.5 ns ahead of the flops at its pins. Before hold repair the
+   stage reports the arrival of flops behind the new gates, behind the
+   compact's gates and without a gate, the SRAM leads and the port registers'
+   offset from the mean, at the slow and the fast corner.
+
+Budget
+   Gating the groups removes about 10.9 mW of flop clock power. Against it
+   stand 182 gates at about 1.8 uW each idle (0.33 mW), the decodes of the
+   enables, and the buffers below the gates, which switch only with their
+   gate open. The tree above the gates loses sinks: 2,238 flop clock pins
+   become 182 gate clock pins, so fewer leaf buffers toggle every cycle. The
+   aim was 54 to 56 mW. The power check of run lp-03 read 53.3 mW, and the
+   level's figure is its sign-off's.
+
+Proof
+   The stepping's synthesis netlist is proved equal to revision 1's by the
+   equivalence tool register by register, with scan_en and test_mode held
+   low and each new gate read as the enable of its registers
+   (``make lp-equiv``). That reading of the gate cell is proved once, on a
+   register behind the real wrapper against the same register with a plain
+   enable, with the cell's latch taken from the Liberty (``make
+   lp-gate-model``). The tool takes only one side as an RTL reference, so
+   the proof goes through the two synthesis netlists, and each of those is
+   proved against its own RTL by the sign-off's equivalence check at its
+   level. A patch that drops flush from the slot enables is refused on the
+   slot registers (``make lp-equiv-fails``).
+
+Flow
+   The stepping builds in ``build/lp`` with stage stamps of its own. It runs
+   the compact's scripts, so it reads the compact's floorplan, regions, pins
+   and spares, and only the clock tree stage has a script of its own in
+   ``flow/lp``. Setup is repaired at 8.2 ns and hold with 0.10 ns of margin,
+   as in the compact. The compact's and revision 1's databases are not
+   touched.
+
 RTL freeze
 ----------
 
