@@ -7,10 +7,11 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO130_CONFIG := signoff/$(TOP)_eco130.toml
 COMPACT_CONFIG := signoff/$(TOP)_compact.toml
 MECO_CONFIG := signoff/$(TOP)_compact_meco.toml
+LP_CONFIG := signoff/$(TOP)_compact_lp.toml
 JOBS    ?= 8
 
 .PHONY: all help bench mutants function early signoff signoff-slots-fails signoff-scripts signoff-eco signoff-scripts-eco \
-	signoff-eco130 signoff-scripts-eco130 signoff-compact signoff-scripts-compact signoff-meco signoff-databases ci clean
+	signoff-eco130 signoff-scripts-eco130 signoff-compact signoff-scripts-compact signoff-meco signoff-lp signoff-databases ci clean
 
 all: place
 
@@ -33,7 +34,7 @@ help:
 	@echo "xcheck      four-state run: no control output unknown after reset"
 	@echo "ci          everything CI runs"
 	@echo "signoff     every database built, then the sign-off runs and own checks of the base, the 120 MHz and"
-	@echo "            130 MHz databases and the compact derivative side by side"
+	@echo "            130 MHz databases, the compact derivative, its revision 1 and its low-power stepping side by side"
 	@echo "eco         the timing ECO rounds to 120 MHz on the final base, each proved equal to it"
 	@echo "signoff-eco the ECO's sign-off run and own checks alone"
 	@echo "eco130      the timing ECO rounds to 130 MHz on the 120 MHz database, each proved equal to the base"
@@ -42,6 +43,11 @@ help:
 	@echo "signoff-compact the compact derivative's sign-off run and own checks alone"
 	@echo "meco-final  revision 1 of the compact derivative: the metal-only patch on its released database"
 	@echo "signoff-meco revision 1's sign-off run and own checks alone (meco-bench: its bench on the patched RTL)"
+	@echo "lp-final    the low-power stepping's layout from its own netlist (lp-sources, lp-synth, lp-place, lp-ci-flow)"
+	@echo "lp-equiv    the stepping's netlist proved against revision 1's with the new gates as enables (lp-equiv-fails)"
+	@echo "signoff-lp  the stepping's sign-off run and own checks alone (lp-bench: revision 1's bench on its RTL)"
+	@echo "power-table-compact power by class, unit and register group from a sign-off run's instance table"
+	@echo "power-estimate early power of a layout stage (ESTIMATE_NETLIST, ESTIMATE_DEF, ESTIMATE_SPEF)"
 	@echo "floorplan-budget cell density and routing overflow of the compact derivative's floorplan areas"
 	@echo "views       hand-off views of every database (views-base, views-eco, views-eco130)"
 	@echo "check-views views of the base held to its database (check-views-eco, check-views-eco130, check-views-fails)"
@@ -80,7 +86,7 @@ function:
 # sign-off run with SIGNOFF_SHARE threads, since most of a run is the DRC
 # deck on one core.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := base eco eco130 compact meco
+SIGNOFF_LEVELS := base eco eco130 compact meco lp
 SIGNOFF_SHARE ?= 4
 
 # Levels go side by side as far as the memory available at the start allows,
@@ -113,7 +119,7 @@ signoff-slots-fails:
 		|| { cat $(BUILD)/signoff_slots_bad.log; exit 1; }
 	@echo "signoff-slots-fails: both bad inputs refused"
 
-signoff-databases: final eco eco130 compact-final meco-final $(CLOCK_BASE_TABLE)
+signoff-databases: final eco eco130 compact-final meco-final lp-final $(CLOCK_BASE_TABLE)
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
@@ -141,6 +147,10 @@ signoff-level-meco:
 	$(call signoff_run,meco,$(MECO_CONFIG))
 	$(MAKE) signoff-scripts-meco
 
+signoff-level-lp:
+	$(call signoff_run,lp,$(LP_CONFIG))
+	$(MAKE) signoff-scripts-lp
+
 # One level alone, with the databases it starts from
 signoff-eco: eco $(CLOCK_BASE_TABLE)
 	$(MAKE) signoff-level-eco
@@ -153,6 +163,9 @@ signoff-compact: compact-final
 
 signoff-meco: meco-final
 	$(MAKE) signoff-level-meco
+
+signoff-lp: lp-final
+	$(MAKE) signoff-level-lp
 
 # The ECO's own checks: the same checks on the ECO database, and the change
 # count against the base

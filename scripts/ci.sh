@@ -51,6 +51,14 @@ step meco-bench make meco-bench
 step meco-age-off-on-revision-0 make meco-age-off-fails
 step meco-route-check-bad-input make meco-route-check-fails
 
+# LOW-POWER STEPPING
+step lp-flow make lp-ci-flow
+step early-lp make early-lp
+step lp-bench make lp-bench
+step lp-equiv make lp-equiv
+step lp-equiv-bad-input make lp-equiv-fails
+step lp-gate-model-bad-input make lp-gate-model-fails
+
 # SCAN AND FOUR-STATE CHECKS
 step scan-shift make scan-shift
 step scan-shift-bad-input make scan-shift-fails

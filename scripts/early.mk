@@ -1,5 +1,5 @@
 # EARLY CONSTRAINT CHECKS
-.PHONY: early early-eco early-eco130 early-compact early-meco
+.PHONY: early early-eco early-eco130 early-compact early-meco early-lp
 
 early: ci-flow
 	signoff run $(CONFIG) --early $(BUILD)/pnr/ci/placed.def --out $(BUILD)/signoff/early
@@ -24,3 +24,9 @@ MECO_CONFIG ?= signoff/$(TOP)_compact_meco.toml
 
 early-meco: compact-ci-flow meco-sources
 	signoff run $(MECO_CONFIG) --early $(BUILD)/compact/ci/placed.def --out $(BUILD)/signoff/early-meco
+
+# The low-power stepping has a netlist of its own, placed by its CI flow.
+LP_CONFIG ?= signoff/$(TOP)_compact_lp.toml
+
+early-lp: lp-ci-flow lp-sources
+	signoff run $(LP_CONFIG) --early $(BUILD)/lp/ci/placed.def --out $(BUILD)/signoff/early-lp

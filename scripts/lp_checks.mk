@@ -2,7 +2,8 @@
 # The compact level's own checks on the stepping's database: the floorplan
 # held to the compact's settings, the clock report on its own tree, scan shift
 # through every chain and clock gate, and the hand-off views at all three
-# corners.
+# corners. The proof against revision 1, the power table of the run and the
+# refusals of the stepping's scripts follow.
 LP_CHECKS_DIR ?= $(BUILD)/lp_checks
 
 # The stepping's files are taken as they stand, so that no check rebuilds them
@@ -18,6 +19,10 @@ signoff-scripts-lp: lp-final
 	$(MAKE) $(LP_HOLD) scan-shift-compact SCAN_NETLIST=$(PNR_LP_DIR)/final.v \
 		SCAN_STITCH_LOG=$(PNR_LP_DIR)/logs/5_global.log SCAN_DIR=$(LP_CHECKS_DIR)/scan
 	$(MAKE) $(LP_HOLD) views-lp check-views-lp
+	$(MAKE) $(LP_HOLD) lp-equiv lp-equiv-fails lp-gate-model-fails
+	$(MAKE) $(LP_HOLD) power-table-compact POWER_RUN=$(BUILD)/signoff/$(TOP)_compact_lp \
+		POWER_NETLIST=$(PNR_LP_DIR)/final.v POWER_DIR=$(LP_CHECKS_DIR)/power
+	$(MAKE) $(LP_HOLD) power-table-compact-fails power-estimate-fails
 
 check-views-lp: views-lp
 	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_LP_DB),$(VIEWS_LP_NAME),$(VIEWS_LP_PERIOD),$(VIEWS_LP_SPEF)) \
