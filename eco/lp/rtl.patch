@@ -1,6 +1,14 @@
 --- a/rtl/spe_cmd_front.v
 +++ b/rtl/spe_cmd_front.v
-@@ -57,15 +57,34 @@
+@@ -2,6 +2,7 @@
+ module spe_cmd_front (
+   input  wire        clk,
+   input  wire        rst_n,
++  input  wire        reset_active,
+   input  wire        scan_en,
+   input  wire        flush,
+   input  wire        hc_valid,
+@@ -57,15 +58,34 @@
    wire        buffer_push;
    wire        buffer_pop;
    wire [75:0] buffer_head;
@@ -36,7 +44,7 @@
      if (buffer_push & buffer_write_pointer) begin
        buffer_second <= buffer_input;
      end
-@@ -121,6 +140,7 @@
+@@ -121,6 +141,7 @@
  
    wire execute;
    wire read_back_full;
@@ -44,7 +52,7 @@
  
    assign buffer_pop = (buffer_count != 2'd0) & (~command_valid | execute);
  
-@@ -134,7 +154,14 @@
+@@ -134,7 +155,14 @@
      end
    end
  
@@ -60,11 +68,13 @@
      if (buffer_pop) begin
        command_read <= (head_opcode == 2'd0);
        command_reserved <= (head_opcode == 2'd3);
-@@ -245,35 +272,93 @@
+@@ -245,35 +273,95 @@
    end
  
    // CONFIGURATION REGISTERS
 -  always @(posedge clk or negedge rst_n) begin
++  // The gate of every register with a reset also opens while the reset is
++  // held (reset_active from the synchronizer).
 +  wire [5:0] config_write;
 +  wire [5:0] config_clock;
 +
@@ -75,7 +85,7 @@
 +
 +      spe_clock_gate u_gate (
 +        .clk         (clk),
-+        .enable      (config_write[r]),
++        .enable      (config_write[r] | reset_active),
 +        .test_enable (scan_en),
 +        .clk_gated   (config_clock[r])
 +      );
@@ -155,7 +165,7 @@
 +    for (p = 0; p < 32; p = p + 1) begin : volume_pair
 +      spe_clock_gate u_gate (
 +        .clk         (clk),
-+        .enable      (enable_write | (table_write & (command_table_address[5:1] == p))),
++        .enable      (enable_write | (table_write & (command_table_address[5:1] == p)) | reset_active),
 +        .test_enable (scan_en),
 +        .clk_gated   (volume_pair_clock[p])
 +      );
@@ -165,7 +175,7 @@
    genvar v;
    generate
      for (v = 0; v < 64; v = v + 1) begin : volume
-@@ -281,7 +366,7 @@
+@@ -281,7 +369,7 @@
        reg       written;
        reg [3:0] generation;
  
@@ -174,7 +184,7 @@
          if (!rst_n) begin
            enable <= 1'b0;
            written <= 1'b0;
-@@ -313,8 +398,16 @@
+@@ -313,8 +401,16 @@
    generate
      for (c = 0; c < 8; c = c + 1) begin : counter
        reg [31:0] count;
@@ -182,7 +192,7 @@
 +
 +      spe_clock_gate u_gate (
 +        .clk         (clk),
-+        .enable      (counter_event[c]),
++        .enable      (counter_event[c] | reset_active),
 +        .test_enable (scan_en),
 +        .clk_gated   (count_clock)
 +      );
@@ -192,7 +202,7 @@
          if (!rst_n) begin
            count <= 32'd0;
          end else if (counter_event[c] & ~(&count)) begin
-@@ -470,6 +563,8 @@
+@@ -470,6 +566,8 @@
    reg [2:0]  queue_reserved;
    reg [63:0] queue_head;
    wire       queue_pop;
@@ -201,7 +211,7 @@
  
    assign rb_valid = (queue_count != 3'd0);
    assign rb_data = queue_head;
-@@ -485,22 +580,50 @@
+@@ -485,22 +583,50 @@
      endcase
    end
  
@@ -245,7 +255,7 @@
 -  always @(posedge clk or negedge rst_n) begin
 +  spe_clock_gate u_queue_control_gate (
 +    .clk         (clk),
-+    .enable      (read_late_valid | queue_pop | config_read),
++    .enable      (read_late_valid | queue_pop | config_read | reset_active),
 +    .test_enable (scan_en),
 +    .clk_gated   (queue_control_clock)
 +  );
@@ -254,9 +264,42 @@
      if (!rst_n) begin
        queue_write_pointer <= 2'd0;
        queue_read_pointer <= 2'd0;
+--- a/rtl/spe_reset_sync.v
++++ b/rtl/spe_reset_sync.v
+@@ -3,7 +3,8 @@
+   input  wire clk,
+   input  wire rst_n,
+   input  wire test_mode,
+-  output wire rst_n_sync
++  output wire rst_n_sync,
++  output wire reset_active
+ );
+ 
+   reg stage_first;
+@@ -19,6 +20,12 @@
+     end
+   end
+ 
++  // Clock gates open while the synchronizer holds the reset, so that the
++  // registers behind them see clock edges in reset. A simulation that starts
++  // in reset has no edge on rst_n, and such a register would otherwise keep
++  // its start value until its gate first opens.
++  assign reset_active = ~stage_last;
++
+   // Scan drives the reset straight from the pin. A mux cell is instantiated so that synthesis
+   // cannot build the bypass from gates that glitch when test_mode is static.
+   sg13g2_mux2_1 u_bypass (
 --- a/rtl/spe_staging.v
 +++ b/rtl/spe_staging.v
-@@ -512,18 +512,43 @@
+@@ -2,6 +2,7 @@
+ module spe_staging (
+   input  wire        clk,
+   input  wire        rst_n,
++  input  wire        reset_active,
+   input  wire        scan_en,
+   input  wire        flush,
+   input  wire [3:0]  cfg_epoch,
+@@ -512,18 +513,44 @@
      end
    end
  
@@ -272,7 +315,8 @@
 -      state_high <= state_high_next;
 +  // Four slots share a clock gate. Its enable holds every event that can move
 +  // one of them, and the flush, which clears them all. A retired slot returns
-+  // on update_valid with room, so update_valid alone opens its gate.
++  // on update_valid with room, so update_valid alone opens its gate. It also
++  // opens while the reset is held.
 +  genvar group;
 +
 +  generate
@@ -280,7 +324,7 @@
 +      wire state_write;
 +      wire state_clock;
 +
-+      assign state_write = flush ||
++      assign state_write = reset_active || flush ||
 +                           (alloc_valid && alloc_slot[8:2] == group) ||
 +                           (update_valid && update_slot[8:2] == group) ||
 +                           (idle_valid && idle_slot[8:2] == group) ||
@@ -311,3 +355,42 @@
  
    // CHECKS
  
+--- a/rtl/viterbo_spe.v
++++ b/rtl/viterbo_spe.v
+@@ -26,14 +26,16 @@
+ 
+   // RESET AND FLUSH
+   wire rst_n_sync;
++  wire reset_active;
+   wire flush;
+   wire flush_req;
+ 
+   spe_reset_sync u_reset_sync (
+-    .clk        (clk_core),
+-    .rst_n      (rst_n),
+-    .test_mode  (test_mode),
+-    .rst_n_sync (rst_n_sync)
++    .clk          (clk_core),
++    .rst_n        (rst_n),
++    .test_mode    (test_mode),
++    .rst_n_sync   (rst_n_sync),
++    .reset_active (reset_active)
+   );
+ 
+   // Chains are stitched in layout, where these outputs are reconnected
+@@ -149,6 +151,7 @@
+   spe_cmd_front u_cmd_front (
+     .clk              (clk_core),
+     .rst_n            (rst_n_sync),
++    .reset_active     (reset_active),
+     .scan_en          (scan_en),
+     .flush            (flush),
+     .hc_valid         (hc_valid),
+@@ -317,6 +320,7 @@
+   spe_staging u_staging (
+     .clk            (clk_core),
+     .rst_n          (rst_n_sync),
++    .reset_active   (reset_active),
+     .scan_en        (scan_en),
+     .flush          (flush),
+     .cfg_epoch      (cfg_epoch),
