@@ -27,3 +27,18 @@ signoff-scripts-lp: lp-final
 check-views-lp: views-lp
 	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_LP_DB),$(VIEWS_LP_NAME),$(VIEWS_LP_PERIOD),$(VIEWS_LP_SPEF)) \
 		--work $(VIEWS_DIR)/check/$(VIEWS_LP_NAME)
+
+# PICTURE
+# The stepping's layout with the new gates, the buffers below them and the
+# flops they clock marked.
+LP_IMAGE ?= $(PNR_LP_DIR)/images/gates.png
+
+.PHONY: lp-image
+lp-image:
+	@test -s $(PNR_LP_DIR)/final.def || { echo "lp-image: no $(PNR_LP_DIR)/final.def"; exit 1; }
+	@mkdir -p $(dir $(LP_IMAGE))
+	PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) LAYOUT_DEF=$(PNR_LP_DIR)/final.def \
+	LAYOUT_IMAGE=$(abspath $(LP_IMAGE)) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -gui -no_splash -exit scripts/lp_image.tcl > $(dir $(LP_IMAGE))image.log 2>&1 \
+		|| { tail -n 20 $(dir $(LP_IMAGE))image.log; exit 1; }
+	@grep '^lp image' $(dir $(LP_IMAGE))image.log
