@@ -337,3 +337,49 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - 0 DRC, LVS clean at every level
      - SIGNOFF PASS at all five levels, exit 0, 109 min, 26,600 MiB peak
      - `release-1.3 <release-1.3.rst>`_
+   * - lp-01
+     - the stepping with slot state gated, the compact's clock tree script
+     - +0.230 (+0.360)
+     - 0
+     - +0.027
+     - not applicable
+     - not run
+     - power check 60.87 mW
+     - `lp-01 <lp-01.rst>`_
+   * - lp-02
+     - one buffer below each gate, sized down
+     - +0.051 (+0.181)
+     - 0
+     - +0.039
+     - not applicable
+     - not run
+     - skew 0.372 ns
+     - `lp-01 <lp-01.rst>`_
+   * - lp-03
+     - the front end's gates added, 182 in all
+     - -0.124 (+0.006)
+     - -0.233
+     - +0.063
+     - not applicable
+     - not run
+     - power check 53.34 mW
+     - `lp-01 <lp-01.rst>`_
+   * - lp-04
+     - the tree's own buffer below a gate kept; full sign-off, working tree
+     - +0.428 (+0.598 sign-off)
+     - 0
+     - +0.046
+     - not applicable
+     - 0 DRC, LVS clean
+     - SIGNOFF FAIL: bench, coverage, mutants (gated registers took no reset
+       in simulation), goals, record; 53.28 mW
+     - `lp-01 <lp-01.rst>`_
+   * - lp-05
+     - new gates open in reset
+     - +0.193 (+0.322)
+     - 0
+     - +0.045
+     - not applicable
+     - not run
+     - bench 15 of 15 on its RTL
+     - `lp-01 <lp-01.rst>`_
