@@ -119,7 +119,7 @@ signoff-slots-fails:
 		|| { cat $(BUILD)/signoff_slots_bad.log; exit 1; }
 	@echo "signoff-slots-fails: both bad inputs refused"
 
-signoff-databases: final eco eco130 compact-final meco-final lp-final $(CLOCK_BASE_TABLE)
+signoff-databases: final eco eco130 compact-final meco-final lp-final lp-sources $(CLOCK_BASE_TABLE)
 
 .PHONY: $(SIGNOFF_LEVELS:%=signoff-level-%)
 
@@ -164,7 +164,7 @@ signoff-compact: compact-final
 signoff-meco: meco-final
 	$(MAKE) signoff-level-meco
 
-signoff-lp: lp-final
+signoff-lp: lp-final lp-sources
 	$(MAKE) signoff-level-lp
 
 # The ECO's own checks: the same checks on the ECO database, and the change
