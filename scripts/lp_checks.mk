@@ -2,8 +2,9 @@
 # The compact level's own checks on the stepping's database: the floorplan
 # held to the compact's settings, the clock report on its own tree, scan shift
 # through every chain and clock gate, and the hand-off views at all three
-# corners. The proof against revision 1, the power table of the run and the
-# refusals of the stepping's scripts follow.
+# corners. The proof against revision 1, the power table of the run, the
+# refusals of the stepping's scripts and the report of the gate enables
+# follow.
 LP_CHECKS_DIR ?= $(BUILD)/lp_checks
 
 # The stepping's files are taken as they stand, so that no check rebuilds them
@@ -23,6 +24,7 @@ signoff-scripts-lp: lp-final
 	$(MAKE) $(LP_HOLD) power-table-compact POWER_RUN=$(BUILD)/signoff/$(TOP)_compact_lp \
 		POWER_NETLIST=$(PNR_LP_DIR)/final.v POWER_DIR=$(LP_CHECKS_DIR)/power
 	$(MAKE) $(LP_HOLD) power-table-compact-fails power-estimate-fails
+	$(MAKE) $(LP_HOLD) lp-gating
 
 check-views-lp: views-lp
 	$(VIEWS_CHECK) $(call views_check_args,$(VIEWS_LP_DB),$(VIEWS_LP_NAME),$(VIEWS_LP_PERIOD),$(VIEWS_LP_SPEF)) \
@@ -42,3 +44,22 @@ lp-image:
 	$(OPENROAD) -gui -no_splash -exit scripts/lp_image.tcl > $(dir $(LP_IMAGE))image.log 2>&1 \
 		|| { tail -n 20 $(dir $(LP_IMAGE))image.log; exit 1; }
 	@grep '^lp image' $(dir $(LP_IMAGE))image.log
+
+# GATE ENABLES
+# Worst setup and hold at the enables of the new gates and of the compact's,
+# at the slow and the fast corner, with the sign-off run's parasitics.
+LP_SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)_compact_lp/parasitics
+
+.PHONY: lp-gating
+lp-gating:
+	@mkdir -p $(LP_CHECKS_DIR)/gating
+	@rm -f $(LP_CHECKS_DIR)/gating/report.txt
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  PDK=$(PDK) PLATFORM_DIR=$(FLOORPLAN_PLATFORM) GATING_CORNER=$$corner GATING_DEF=$(PNR_LP_DIR)/final.def \
+	  GATING_SPEF=$(LP_SIGNOFF_PARASITICS)/$$corner.spef GATING_REPORT=$(LP_CHECKS_DIR)/gating/$$corner.txt \
+	  SDC_FILE=$(abspath constraints/$(TOP).sdc) \
+	  $(OPENROAD) -no_splash -exit scripts/lp_gating.tcl > $(LP_CHECKS_DIR)/gating/$$corner.log 2>&1 \
+	    || { tail -n 20 $(LP_CHECKS_DIR)/gating/$$corner.log; exit 1; }; \
+	  cat $(LP_CHECKS_DIR)/gating/$$corner.txt >> $(LP_CHECKS_DIR)/gating/report.txt; \
+	done
+	@cat $(LP_CHECKS_DIR)/gating/report.txt
