@@ -299,7 +299,7 @@
    input  wire        scan_en,
    input  wire        flush,
    input  wire [3:0]  cfg_epoch,
-@@ -512,18 +513,44 @@
+@@ -512,23 +513,75 @@
      end
    end
  
@@ -318,6 +318,7 @@
 +  // on update_valid with room, so update_valid alone opens its gate. It also
 +  // opens while the reset is held.
 +  genvar group;
++  wire [127:0] state_writes;
 +
 +  generate
 +    for (group = 0; group < 128; group = group + 1) begin : gen_state_group
@@ -329,6 +330,8 @@
 +                           (update_valid && update_slot[8:2] == group) ||
 +                           (idle_valid && idle_slot[8:2] == group) ||
 +                           (drop_valid && drop_slot[8:2] == group);
++
++      assign state_writes[group] = state_write;
 +
 +      spe_clock_gate u_state_gate (
 +        .clk         (clk),
@@ -355,6 +358,34 @@
  
    // CHECKS
  
+   wire [1:0] alloc_state = {state_high[alloc_slot], state_low[alloc_slot]};
+ 
++  // A slot moves only on an event of its own or the flush, so its gate may
++  // stay closed in every other cycle, and the flush opens every slot gate.
++  reg [511:0] slot_event;
++
++  always @(*) begin
++    for (index = 0; index < 512; index = index + 1) begin
++      slot_event[index] = (alloc_valid && alloc_slot == index[8:0]) ||
++                          (update_valid && update_slot == index[8:0]) ||
++                          (idle_valid && idle_slot == index[8:0]) ||
++                          (drop_valid && drop_slot == index[8:0]);
++    end
++  end
++
++  always @(posedge clk) begin
++    if (rst_n && !flush) begin
++      assert ((((state_low_next ^ state_low) | (state_high_next ^ state_high)) & ~slot_event) == 512'd0)
++        else $error("slot state moves with no event of its own");
++    end
++    if (rst_n && flush) begin
++      assert (&state_writes) else $error("flush leaves a slot gate closed");
++    end
++  end
++
+   always @(posedge clk) begin
+     if (alloc_valid) begin
+       assert (!rst_n || (alloc_state == IDLE)) else $error("alloc of a slot that is not idle");
 --- a/rtl/viterbo_spe.v
 +++ b/rtl/viterbo_spe.v
 @@ -26,14 +26,16 @@
