@@ -147,9 +147,12 @@ signoff-level-meco:
 	$(call signoff_run,meco,$(MECO_CONFIG))
 	$(MAKE) signoff-scripts-meco
 
+# The stepping's own checks run whatever the sign-off's verdict, since its
+# mutant score is a listed miss (signoff/pending), and the level then ends
+# with the sign-off's status.
 signoff-level-lp:
-	$(call signoff_run,lp,$(LP_CONFIG))
-	$(MAKE) signoff-scripts-lp
+	@status=0; $(call signoff_run,lp,$(LP_CONFIG)) || status=$$?; \
+	$(MAKE) signoff-scripts-lp && exit $$status
 
 # One level alone, with the databases it starts from
 signoff-eco: eco $(CLOCK_BASE_TABLE)
