@@ -30,6 +30,22 @@ viterbo_spe_compact,setup_slack_ns,0.496519
 viterbo_spe_compact,synth_cells,44649
 viterbo_spe_compact,timed_endpoints,39359
 viterbo_spe_compact,wire_length_um,5.0584e+06
+viterbo_spe_compact_lp,bench_cycles,24326
+viterbo_spe_compact_lp,bench_host_beats_per_cycle,0.9995
+viterbo_spe_compact_lp,cell_area_um2,1.01235e+06
+viterbo_spe_compact_lp,core_area_um2,3.86804e+06
+viterbo_spe_compact_lp,die_area_um2,3.95629e+06
+viterbo_spe_compact_lp,die_aspect,1.59233
+viterbo_spe_compact_lp,excepted_endpoints,4788
+viterbo_spe_compact_lp,exceptions,6
+viterbo_spe_compact_lp,hold_slack_ns,0.04081
+viterbo_spe_compact_lp,max_delays_ns,24.1667
+viterbo_spe_compact_lp,period_ns,8.3333
+viterbo_spe_compact_lp,power_mw,52.8317
+viterbo_spe_compact_lp,setup_slack_ns,0.370075
+viterbo_spe_compact_lp,synth_cells,44407
+viterbo_spe_compact_lp,timed_endpoints,39723
+viterbo_spe_compact_lp,wire_length_um,5.32048e+06
 viterbo_spe_compact_meco,bench_cycles,24326
 viterbo_spe_compact_meco,bench_host_beats_per_cycle,0.9995
 viterbo_spe_compact_meco,cell_area_um2,994262
