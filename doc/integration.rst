@@ -541,19 +541,62 @@ database:
   they leave it; on the cells left, a tie wire still runs over some inputs,
   which a later revision must route around or avoid.
 
+Compact derivative, low-power stepping
+--------------------------------------
+
+``viterbo_spe_compact_lp`` is the compact derivative's next full mask set.
+Software and the fabric see revision 1 (``doc/interface.rst``, Revisions):
+register 7 reads 1 and an age interval of 0 stops ageing. On the sustained
+sequential workload at 120 MHz it draws 52.8 mW at the typical corner, against
+66.0 mW for the compact and revision 1 (run signoff-lp-01); the SRAMs take
+24.3 mW of that, the clock tree 7.1 mW and the flops 13.8 mW.
+
+The same as the compact: outline, macros and their placement, pins, pin
+order and the pin table, port strips, placement regions, supplies and their
+straps, the spare grid (43 clusters, 516 cells), the eight scan chains and
+their ports, the clock pin and the port budgets.
+
+What differs:
+
+* Netlist: 182 clock gates more (245 in all), each the kit's
+  ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable, in front of 2,238
+  flops that hold most cycles (slot state, the front end's input buffer,
+  command, configuration, volume, counter and read-back registers). The
+  gates of registers with a reset also open while the reset synchronizer
+  holds the reset. Register names are revision 1's.
+* Layout: placed, clocked and routed again from that netlist, so every cell
+  position and wire differs from the compact's, and a chip takes the
+  stepping's views whole.
+* Clock tree: mean insertion 1.962 ns at the slow corner and 0.855 ns at the
+  fast one; the 401 port registers lie within 0.143 ns (slow) and 0.050 ns
+  (fast) of the mean; SRAM leads 0.44 to 0.62 ns at the slow corner; worst
+  flop clock-pin slew 54.7 ps at the typical corner (clock report and clocks
+  check of run signoff-lp-01).
+* Timing: setup +0.370 ns at the slow corner, hold +0.041 ns at the fast one;
+  the gate enables have at least +1.260 ns of setup and +0.441 ns of hold.
+* Power on the workload: 52.8 mW, 13.2 mW under the compact. Power while the
+  block idles was not measured; the new gates then stay closed, so it falls
+  by at least the clock power of the 2,238 flops behind them.
+
+The level's mutant score on revision 1's bench is 24 of 30, under the
+sign-off's 26 (``signoff/pending``), so the stepping is not signed off; every
+other check passes (run signoff-lp-01).
+
 Rebuilding
 ----------
 
 From a clean checkout, ``make signoff`` synthesizes, lays out the base, runs
-the ECO rounds of both grades, lays out the compact derivative and makes its
-revision 1, one after another, and then signs off the five levels, each with
-its own checks and its views. A level's sign-off run peaks at 16 to 18 GiB (``SIGNOFF_MEMORY``), so
-the levels go side by side only as far as the memory available at the start
-allows: two on a 47 GB machine, at 4 threads each. The build repeats byte for byte at the pinned thread
-count (runs route-02 and release-1.2). ``make final``, ``make eco``, ``make
-eco130``, ``make compact-final`` and the ``views-*`` targets build single
-parts, and ``make signoff-eco130`` and ``make signoff-compact`` sign off one
-level alone.
+the ECO rounds of both grades, lays out the compact derivative, makes its
+revision 1 and lays out its low-power stepping, one after another, and then
+signs off the six levels, each with its own checks and its views. A level's
+sign-off run peaks at 16 to 19 GiB (``scripts/signoff_memory.txt``), so the
+levels go side by side only as far as the memory available at the start
+allows: two on a 47 GB machine, at 4 threads each. The build repeats byte for
+byte at the pinned thread count (runs route-02 and release-1.2). ``make
+final``, ``make eco``, ``make eco130``, ``make compact-final``, ``make
+lp-final`` and the ``views-*`` targets build single parts, and ``make
+signoff-eco130``, ``make signoff-compact`` and ``make signoff-lp`` sign off
+one level alone.
 
 Not checked
 -----------

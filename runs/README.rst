@@ -383,3 +383,31 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - not run
      - bench 15 of 15 on its RTL
      - `lp-01 <lp-01.rst>`_
+   * - lp-06
+     - make signoff-lp --record, clean checkout of 72c9d33
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - stopped in 228 s: no design description built
+     - `signoff-lp-01 <signoff-lp-01.rst>`_
+   * - signoff-lp-01
+     - full sign-off of the low-power stepping, clean checkout of 43e520b
+     - (+0.370 at 8.3333 ns)
+     - 0
+     - +0.041
+     - not applicable
+     - 0 DRC, LVS clean
+     - SIGNOFF FAIL: mutants 24 of 30 (26 needed), 28 checks pass; 52.83 mW;
+       peak 17,279 MiB at 8 threads
+     - `signoff-lp-01 <signoff-lp-01.rst>`_
+   * - lp-07
+     - two slot-state assertions, bench with survivors 1 and 14 written in
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - each caught in all 12 runs; netlist unchanged
+     - `signoff-lp-01 <signoff-lp-01.rst>`_

@@ -23,7 +23,9 @@ signoff-scripts-lp: lp-final
 	$(MAKE) $(LP_HOLD) lp-equiv lp-equiv-fails lp-gate-model-fails
 	$(MAKE) $(LP_HOLD) power-table-compact POWER_RUN=$(BUILD)/signoff/$(TOP)_compact_lp \
 		POWER_NETLIST=$(PNR_LP_DIR)/final.v POWER_DIR=$(LP_CHECKS_DIR)/power
-	$(MAKE) $(LP_HOLD) power-table-compact-fails power-estimate-fails
+	$(MAKE) $(LP_HOLD) power-table-compact-fails POWER_NETLIST=$(PNR_LP_DIR)/final.v POWER_DIR=$(LP_CHECKS_DIR)/power
+	$(MAKE) $(LP_HOLD) power-estimate-fails ESTIMATE_FAILS_NETLIST=$(PNR_LP_DIR)/7_cts.v \
+		ESTIMATE_FAILS_DEF=$(PNR_LP_DIR)/7_cts.def
 	$(MAKE) $(LP_HOLD) lp-gating
 
 check-views-lp: views-lp
