@@ -12,7 +12,10 @@ again at 120 MHz on 85% of the base's die, with spare cells for metal-only
 changes; its layout picture is in run compact-08. Its first metal revision,
 `viterbo_spe_compact_meco`, stops ageing at an age interval of 0 and reads
 its revision in register 7, on six spare cells and five new masks (Metal1 to
-Metal3, Via1, Via2).
+Metal3, Via1, Via2). Its low-power stepping, `viterbo_spe_compact_lp`, has
+revision 1's function and puts 2,238 flops that hold most cycles behind 182
+new clock gates, for 52.8 mW on the sustained workload at 120 MHz against the
+compact's 66.0 mW (goal: at most 58.0 mW).
 
 ![Layout of the 130 MHz database: eight staging banks in two columns at the top left, the volume table below them, the free list, stripe table and reorder SRAM on the right, and the logic band along the south edge coloured by unit](doc/layout.png)
 
@@ -75,27 +78,29 @@ signoff-eco130-01), whose build repeats the other two byte for byte, and the
 compact derivative from a clean checkout of commit `7c70f4f` (run
 signoff-compact-03, the layout of run compact-08), and its revision 1 from a
 clean checkout of commit `4a1cf6e` with the patched RTL of `eco/meco/`
-(run signoff-meco-01). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+(run signoff-meco-01), and its low-power stepping from a clean checkout of
+commit `43e520b` with revision 1's RTL and the power patch of `eco/lp/` (run
+signoff-lp-01). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 3% setup uncertainty, hold at the fast corner (1.32 V, -40 C), in the
 functional and the shift mode.
 
-| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | Compact, 120 MHz | Compact rev. 1, 120 MHz |
-|---|---|---|---|---|---|---|
-| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.497 ns, hold +0.056 ns (signoff-compact-03) | setup +0.497 ns, hold +0.056 ns (signoff-meco-01) |
-| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.424 ns setup, +0.093 ns hold (signoff-compact-03) | as the compact derivative (same pins and tree) |
-| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) | not an ECO: laid out again by the flow | metal only: 0 cells added, removed, resized or moved, 6 spares taken, 17 nets rerouted (signoff-meco-01) |
-| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.070 ns of the mean, SRAM leads 0.47 to 0.60 ns, worst clock-pin slew 51.1 ps at typical (signoff-compact-03) | all 8,296 sinks within 5 ps of the compact database (signoff-meco-01) |
-| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,221 placed without fill, 516 of them spare cells (signoff-compact-03) | 59,221, the compact derivative's; 510 spares left |
-| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged | 12, arranged again (specification, compact derivative) | 12, placement unchanged |
-| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-03) | same (frozen check) |
-| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% | 62.6% at the start, 66.1% routed | 66.1% routed |
-| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-03) | 0.9995 (signoff-meco-01) |
-| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) | 0.049% VDD, 0.049% VSS (signoff-meco-01) |
-| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) | 0 markers, clean (signoff-meco-01) |
-| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) | 100% and 100% on the patched RTL, the base's exclusion (signoff-meco-01) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) |
-| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) | 66.0 mW at 120 MHz (signoff-meco-01) |
-| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) | views check passed (signoff-meco-01 build) |
+| Target | Limit | Base, 115 MHz | ECO, 120 MHz | ECO, 130 MHz | Compact, 120 MHz | Compact rev. 1, 120 MHz | Low-power stepping, 120 MHz |
+|---|---|---|---|---|---|---|---|
+| Clock | 8.6957 / 8.3333 / 7.6923 / 8.3333 ns | setup +0.692 ns, hold +0.041 ns (signoff-03) | setup +0.341 ns, hold +0.051 ns (signoff-eco-01) | setup +0.148 ns, hold +0.051 ns (signoff-eco130-01) | setup +0.497 ns, hold +0.056 ns (signoff-compact-03) | setup +0.497 ns, hold +0.056 ns (signoff-meco-01) | setup +0.370 ns, hold +0.041 ns (signoff-lp-01) |
+| Port budgets outside the block | shares of the period; at 130 MHz 4.2, 3.3, 4.6, 3.75 ns | 4.38, 3.44, 4.80, 3.91 ns | 4.20, 3.30, 4.60, 3.75 ns | 4.20, 3.30, 4.60, 3.75 ns, worst port +0.733 ns (signoff-eco130-01) | 4.20, 3.30, 4.60, 3.75 ns, worst port +1.424 ns setup, +0.093 ns hold (signoff-compact-03) | as the compact derivative (same pins and tree) | as the compact derivative, worst port register 0.143 ns from the mean (signoff-lp-01) |
+| ECO change count | 4% of standard cells, cumulative | | 1 of 59,069 resized (0.002%), proved equal to the base (eco-01) | 24 of 59,069 resized (0.04%), proved equal to the base (eco130-01) | not an ECO: laid out again by the flow | metal only: 0 cells added, removed, resized or moved, 6 spares taken, 17 nets rerouted (signoff-meco-01) | not an ECO: laid out again from its own netlist |
+| Clock sinks against the base | a few ps | | within 0.12 ps (build of signoff-eco130-01) | within 2.4 ps, least SRAM lead unchanged (signoff-eco130-01) | its own tree: port registers within 0.070 ns of the mean, SRAM leads 0.47 to 0.60 ns, worst clock-pin slew 51.1 ps at typical (signoff-compact-03) | all 8,296 sinks within 5 ps of the compact database (signoff-meco-01) | its own tree: 8,219 flops and 245 gates, SRAM leads 0.44 to 0.62 ns, worst clock-pin slew 54.7 ps at typical (signoff-lp-01) |
+| Cells | about 31,000 (ceiling 62,000) | 44,649 synthesized, 59,069 placed without fill (signoff-03) | 59,069 (signoff-eco-01) | 59,069 (signoff-eco130-01) | 59,221 placed without fill, 516 of them spare cells (signoff-compact-03) | 59,221, the compact derivative's; 510 spares left | 44,407 synthesized, 60,322 placed without fill, 182 new clock gates (signoff-lp-01) |
+| SRAMs | 12 | 12 | 12, placement unchanged | 12, placement unchanged | 12, arranged again (specification, compact derivative) | 12, placement unchanged | 12, the compact's placement |
+| Outline | frozen at RTL freeze; compact: at most 3,964,000 um2, 1.55 to 1.65 | die 2,723.52 x 1,712.34 um, 4,663,592 um2 (signoff-03) | same (frozen check) | same (frozen check) | die 2,509.92 x 1,576.26 um, 3,956,286 um2, 1.592:1 (signoff-compact-03) | same (frozen check) | the compact's: 3,956,286 um2, 1.592:1 (signoff-lp-01) |
+| Utilization | 53% at the start | 55.8% routed | 55.8% | 55.8% | 62.6% at the start, 66.1% routed | 66.1% routed | 66.5% routed |
+| Host data throughput | at least 0.9 data beats per cycle | 0.9995 (signoff-03) | 0.9995 (signoff-eco-01) | 0.9995 (signoff-eco130-01) | 0.9995 (signoff-compact-03) | 0.9995 (signoff-meco-01) | 0.9995 (signoff-lp-01) |
+| Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) | 0.049% VDD, 0.049% VSS (signoff-meco-01) | 0.047% (signoff-lp-01) |
+| DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) | 0 markers, clean (signoff-meco-01) | 0 markers, clean (signoff-lp-01) |
+| Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) | 100% and 100% on the patched RTL, the base's exclusion (signoff-meco-01) | 100% and 97.0% (signoff-lp-01) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) | **24 of 30** (26 needed), 18 of 20 (signoff-lp-01); pending |
+| Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) | 66.0 mW at 120 MHz (signoff-meco-01) | **52.8 mW** at 120 MHz, goal at most 58.0 mW (signoff-lp-01) |
+| Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) | views check passed (signoff-meco-01 build) | views check passed (signoff-lp-01 build) |
 
 ## Status
 
@@ -152,15 +157,49 @@ Closed:
   `age_tick` and `read_stage_value[0]` differ), the structural comparison
   against the change list, the spare report, the paths through the spares
   and the views, each with its bad inputs refused.
+- The low-power stepping `viterbo_spe_compact_lp` (`eco/lp/`, `flow/lp/`,
+  runs lp-01 to lp-07 and signoff-lp-01): a power patch over revision 1's RTL
+  puts slot state (128 gates of four slots), the front end's input buffer,
+  command, configuration, volume, counter and read-back registers (54 gates)
+  behind instances of the project's clock gate with `scan_en` as test
+  enable. The stepping's synthesis netlist is proved equal to revision 1's
+  register by register with the new gates read as enables (`make lp-equiv`,
+  27,994 points, with a refused bad patch that drops flush), on a gate model
+  proved once. Revision 1's locked bench passes on its RTL and netlists. Its
+  own layout stages over the compact's scripts give each gate one cell below
+  it and measure gated against ungated arrivals before hold repair. The
+  sign-off gives 52.83 mW (the compact 65.99 mW), setup +0.370 ns, hold
+  +0.041 ns, and passes every check but mutants; the own checks (floorplan,
+  clock report, scan shift, views, proof) pass. A power table by class, unit
+  and group and an early power estimate (0.13% under the sign-off on the
+  compact's final database, 1.1% on lp-04's clock tree stage) support the
+  work.
 - `make signoff` runs the levels side by side only as far as the measured
   peaks (16.4 to 19.3 GiB a level, run memory-01) fit in the memory
   available at the start: two on a 47 GB machine.
-- CI runs the early constraint check on all five levels, the compact flow
+- CI runs the early constraint check on all six levels, the stepping's CI
+  flow, revision 1's bench on the stepping's RTL, its proof and the proof's
+  bad inputs, the compact flow
   through global placement with its floorplan check, revision 1's bench on
   the patched RTL and its age_off run failing on the frozen RTL, and the
   sign-off scheduler's refusal of bad inputs.
 
 Open and weaknesses:
+
+- **The low-power stepping is not signed off**: its mutant score on revision
+  1's bench is 24 of 30 against the 26 needed (`signoff/pending`, run
+  signoff-lp-01). Three survivors come with the gates (flush inverted in one
+  slot group's enable, the alloc and return hits stuck at 1 in the slot next
+  state, which behind the gates move only a group with an event); revision
+  1 caught the last two. The bench is locked for this job. The power patch's
+  assertions catch two of them in the bench's runs (lp-07), but the mutant
+  runs read the RTL without assertions. A control survivor, a drop decode
+  stuck at 0 in one group's enable, is new too.
+- In the stepping 121 of the 364 clock leaves above the gates drive a single
+  sink, mostly one gate's clock pin; clustering gates onto shared leaves is
+  the next lever for its clock power (7.1 mW). Its branch coverage fell to
+  97.0%, since the `if` kept inside each gated block has an else that the
+  gate never lets happen. Its hold is +0.041 ns, 15 ps under the compact's.
 
 - The cell count is 44% over the planned 31,000 at the smallest allowed
   stream table (run synth-01 says where the cells are).
@@ -220,8 +259,9 @@ Open and weaknesses:
 - The base's flow reads scan paths as held in its check before detailed
   routing (route-02, Open).
 
-`signoff/pending` does not exist: the sign-off command fails nothing at any
-level, and none of the project's own checks misses.
+`signoff/pending` holds one row, the stepping's mutant score; the sign-off
+command fails nothing else at any level, and none of the project's own checks
+misses.
 
 ## Building and testing
 
@@ -229,27 +269,30 @@ The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's test, the sign-off command on lock, design, bench, coverage
 and mutants, the flow through global placement, the floorplan check and its
 failure on a bad input, equivalence of the placed netlist with the RTL, the
-early constraint check of all five levels, the compact derivative's flow
+early constraint check of all six levels, the compact derivative's flow
 through global placement and its floorplan check, revision 1's bench on the
 patched RTL, its age_off run failing on the frozen RTL and its branch check
-on a bad report, the scan shift simulation, the four-state check, the ECO
-change count and the endpoint classes of the ECO records on their written
+on a bad report, the stepping's flow through global placement, revision 1's
+bench on its RTL, its proof against revision 1 and the proof's bad inputs,
+the scan shift simulation, the four-state check, the ECO change count and the endpoint classes of the ECO records on their written
 bad inputs, and the sign-off scheduler on its bad inputs. A clean clone
-passed 29 of 29 steps in 11 min 16 s at commit f3c5cdf.
+passed 35 of 35 steps in 16 min 47 s at commit e789fce.
 
-`make signoff` rebuilds all five databases from a clean checkout, one after
-another, and then runs the five levels' sign-off runs and own checks, the
+`make signoff` rebuilds all six databases from a clean checkout, one after
+another, and then runs the six levels' sign-off runs and own checks, the
 hand-off views included, as many side by side as the measured peaks in
 `scripts/signoff_memory.txt` fit in the memory available at the start, at
 four threads each (`SIGNOFF_SHARE`). On a clean checkout of f3c5cdf on a
 15-core, 47 GB machine it ran two at a time and took 108 min 47 s, about
 15 of them building the databases, with a peak of 26,600 MiB (run
-release-1.3). `make signoff-meco` builds and signs off revision 1 alone
-(with the compact database it starts from), `make signoff-compact` the
+release-1.3). `make signoff-lp` builds and signs off the low-power stepping
+alone, `make signoff-meco` revision 1 (with the compact database it starts
+from), `make signoff-compact` the
 compact derivative, and `make signoff-eco130` the 130 MHz grade (with the
 base and the 120 MHz database it starts from). Other targets: `make help`
 lists them (`synth`, `final`, `eco`, `eco130`, `compact-final`,
-`meco-final`, `meco-bench`, `views`, `check-views`, `clock-report`,
+`meco-final`, `meco-bench`, `lp-final`, `lp-equiv`, `lp-image`,
+`power-table-compact`, `power-estimate`, `views`, `check-views`, `clock-report`,
 `floorplan-budget`, `layout-image`, `meco-image`, `model` and more).
 
 The project needs the `signoff` command, the four flow tools described in
@@ -266,8 +309,8 @@ Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
 | `model/` | reference model and Murphi models |
 | `doc/` | specification, interface, review table, integration notes |
 | `constraints/` | SDC for both modes, and the 130 MHz port budgets |
-| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; the compact derivative's floorplan, regions, placement and spare cells in `flow/compact/`; hand-off view scripts in `flow/views/` |
-| `eco/` | the timing ECO round and its settings per level; revision 1's RTL and testbench patches, gate-level patch and metal-only stage in `eco/meco/` |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; the compact derivative's floorplan, regions, placement and spare cells in `flow/compact/`; hand-off view scripts in `flow/views/`; the low-power stepping's clock tree stage in `flow/lp/` |
+| `eco/` | the timing ECO round and its settings per level; revision 1's RTL and testbench patches, gate-level patch and metal-only stage in `eco/meco/`; the low-power stepping's power patch in `eco/lp/` |
 | `tools/` | tool-specific make includes, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `scripts/` | CI driver, the project's own checks (floorplan, clock, scan shift, ECO change count, views), floorplan budget and congestion map, layout picture |
