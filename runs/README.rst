@@ -411,3 +411,13 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - not applicable
      - each caught in all 12 runs; netlist unchanged
      - `signoff-lp-01 <signoff-lp-01.rst>`_
+   * - release-1.4
+     - make signoff --release, one call, clean checkout of e789fce
+     - every level met
+     - 0
+     - every level met
+     - not applicable
+     - 0 DRC, LVS clean at every level
+     - five levels SIGNOFF PASS, the stepping SIGNOFF FAIL on mutants (pending);
+       exit 2, 125 min, 26,004 MiB peak
+     - `release-1.4 <release-1.4.rst>`_

@@ -26,6 +26,17 @@ SRAMs are pale green and labelled; standard cells are coloured by unit
 
 ## Releases
 
+Release 1.4 is commit `e789fce`. It adds the low-power stepping,
+`viterbo_spe_compact_lp`. `make signoff SIGNOFF_FLAGS=--release`, run once as
+one call on a clean checkout with an empty build folder and an empty HOME
+(its own CI passed 35 of 35 steps), gave **SIGNOFF PASS** at the five earlier
+levels with their records within 2%, rebuilt their databases byte for byte
+as released in 1.3, passed every own check of all six levels, and ran two
+levels side by side in 124 min 49 s with a peak of 26,004 MiB. It ended with
+**exit 2**: the stepping's sign-off fails on its mutant score (24 of 30, the
+row in `signoff/pending`), which the release bars do not allow (run
+release-1.4). The stepping's power, 52.8 mW, meets its goal.
+
 Release 1.3 is commit `f3c5cdf`. It adds revision 1 of the compact
 derivative, `viterbo_spe_compact_meco`, made in metal only on release
 1.2.1's compact database (run signoff-meco-01); the four earlier databases
