@@ -178,12 +178,14 @@ A read of an active volume goes to the stream detector. A read of a volume that
 is not active is dropped and counted in register 10. Reads get no answer on hd.
 A command with opcode 3 is dropped and counted in register 8.
 
-Config commands take effect in command order. A config read returns one beat on
-hd with ``hd_kind`` = 2, ``hd_data`` = the value and ``hd_last`` = 0. A config
-read that follows a config write to the same index returns the written value,
-or the old value when the write was refused. A read of an unused space or index,
-or of a volume table entry that was never written since reset, returns 0.
-Writes to read-only or unused indexes are ignored. A register keeps the low bits
+Commands take effect in command order, host reads included. A config read
+waits while four read-back beats are queued, and the commands behind it wait
+with it. A config read returns one beat on hd with ``hd_kind`` = 2,
+``hd_data`` = the value and ``hd_last`` = 0. A config read that follows a
+config write to the same index returns the written value, or the old value
+when the write was refused. A read of an unused space or index, or of a volume
+table entry that was never written since reset, returns 0. Writes to
+read-only or unused indexes are ignored. A register keeps the low bits
 of the write data up to its width, and a read returns it zero-extended to 64
 bits.
 
@@ -241,7 +243,10 @@ Registers
 ---------
 
 Space 1 holds the registers. Counters saturate at all ones, and only a reset
-clears them. An epoch write does not clear them.
+clears them. An epoch write does not clear them. A config read sees the
+counted events of the commands at least three ahead of it in command order,
+and the completion beats taken at the cp pins at least three cycles before its
+transfer on hc. Events closer to the read may be missing.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +417,10 @@ saturating), pending bit, 2-bit generation and closing bit.
   closing, prefetch end < next LBA + depth (43-bit compare), and prefetch end
   is not 2^42 - 1. The request starts at max(prefetch end, next LBA). The offer
   sets pending.
-* The mapper answers every offer. The answer sets the new prefetch end, clears
-  pending, and invalidates the entry when it is closing.
+* The mapper answers every offer, no later than the first member command of
+  the request's last chunk, or at once when nothing is issued. An offer waits
+  while the issuer is busy, without a bound. The answer sets the new prefetch
+  end, clears pending, and invalidates the entry when it is closing.
 * An accepted volume write to volume v invalidates the valid entries of v that
   are not pending, and marks the pending ones closing.
 
@@ -431,10 +438,9 @@ When the stripe is not inside the volume, or the volume is not active when the
 request is mapped, nothing is issued. Register 15 counts the request, and the
 entry's prefetch end is set to 2^42 - 1, so the stream is never offered again.
 
-When the stripe reaches past the top of the LBA space, the request ends at
-LBA 2^42 with the chunk that ends there. The entry's prefetch end is set to
-2^42 - 1, and register 15 counts the stop once, as it counts a stop at the
-volume size.
+When the stripe ends at or past LBA 2^42, the request ends at LBA 2^42 with
+the chunk that ends there. The entry's prefetch end is set to 2^42 - 1, and
+register 15 counts the stop once, as it counts a stop at the volume size.
 
 A stripe can also end exactly at LBA 2^42 - 1 (chunk shift 0 with 7 or 9
 data members, for example). Its end then equals the stop mark, so the stream
@@ -619,8 +625,12 @@ Head timeout
 
 Both end a request only between slots, so a slot already released always sends
 its 8 data beats before the error beat. After an error beat the request's
-remaining positions are skipped. Their filled slots go back to the free list,
-and their in-flight slots become retired.
+remaining positions are skipped. The issuer still sends the commands of the
+remaining positions, and each is skipped once it has been sent, at 4 cycles a
+position while the free list takes the slots. A burst accepted before the skip
+is discarded and its slot goes back to the free list. The filled slots of
+skipped positions go back to the free list, and their in-flight slots become
+retired.
 
 
 Epoch write and flush
@@ -636,12 +646,15 @@ A write to register 5 stores the new epoch and flushes the block:
    counter. Positions and request ids restart. Every stream entry is
    invalidated, and the mapper and issuer pipelines are emptied. Requests
    whose header was not sent are dropped without any beat.
-#. Nothing is issued on mc from the write until the flush. The first command
-   after it carries the new epoch.
+#. Nothing new is issued on mc once the write takes effect, until the flush.
+   The first command after it carries the new epoch.
 
-A command already in the mc output register still completes its transfer.
-Beats already queued for hd still go out. Registers, counters, the volume
-table and the enables are kept.
+When no command waits ahead of the write, the issuer can still load a command
+into the mc output stage at each of the two clock edges after its transfer on
+hc. A command in the mc output register still completes its transfer, and one
+waiting behind it goes out after it unless the flush comes first. All of them
+carry the old epoch. Beats already queued for hd still go out. Registers,
+counters, the volume table and the enables are kept.
 
 Completions are checked against the new epoch once the write takes effect.
 When no command waits ahead of the write, a beat at the cp pins in the cycle
@@ -711,8 +724,8 @@ on one address or resource.
        refused
    * - Config read of a counter in the cycle it increments
      - Order free, either value is returned
-   * - Volume write, then a read of that volume
-     - The read is matched after the volume's streams were closed
+   * - Volume write, then a read of any volume
+     - The read is matched after the written volume's streams were closed
    * - Volume write while the volume has requests mapped whose header is not
        yet sent
      - Their headers have stale = 1, and their data is read with the old

@@ -150,10 +150,9 @@ descriptor per chunk of the request (member, member sector, 1 to 128 sectors,
 rebuild, failed member, Q, member count, RAID 6). A request that is not issued
 gives an ``ev_pf_dropped`` pulse and the write-back 2^42 - 1.
 
-A request whose stripe reaches the top of the LBA space ends with the chunk
-that ends at LBA 2^42. Its write-back is 2^42 - 1, and the same
-``ev_pf_dropped`` pulse counts the stop once, as for a stop at the volume
-size.
+A request whose stripe ends at or past LBA 2^42 ends with the chunk that ends
+at LBA 2^42. Its write-back is 2^42 - 1, and the same ``ev_pf_dropped`` pulse
+counts the stop once, as for a stop at the volume size.
 
 spe_prefetch_issue
 ~~~~~~~~~~~~~~~~~~
