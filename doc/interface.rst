@@ -603,8 +603,8 @@ request ended by an error beat.
 
 Once a slot at the head is released, its first beat enters the hd output
 register within 6 cycles when at most one older beat is queued, ``hd_ready``
-stays 1 and no read-back beat goes out in between. This is checked by an RTL
-assertion.
+stays 1 and no read-back beat goes out, from the release cycle until then. This
+is checked by an RTL assertion.
 
 
 Errors

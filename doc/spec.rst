@@ -233,9 +233,10 @@ beat past 6 cycles. The header read has priority over the issuer's write.
 When the head slot is filled it is released: the header beat first for a
 request's first slot, then banks 0 to 7. The reorder sets the slot idle and
 pushes it to the free list in the same cycle, after bank 7 has been read. From
-the release decision to the first beat in the hd output register takes
-6 cycles when nothing is queued ahead, and an assertion in the unit checks
-this bound.
+the release decision to the first beat in the hd output register takes at
+most 6 cycles when at most one older beat is queued in the decision cycle, and
+``hd_ready`` stays 1 and no read-back beat goes out from that cycle on. An
+assertion in the unit checks this bound, for one release at a time.
 
 ``head_gen`` gives the volume's current generation. At the header the stale
 bit compares it with the generation the mapper read, and the generation at the

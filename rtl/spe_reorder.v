@@ -559,7 +559,9 @@ module spe_reorder (
 
   // Follows the first beat of one release at a time, a header or data beat 0,
   // from the decision cycle to its load into the hd output register. The check
-  // is skipped when older beats were queued or the output stage was held.
+  // is skipped when more than one older beat was queued in the decision cycle,
+  // or when the output stage was held or loaded a read-back beat in any cycle
+  // from the decision cycle on.
   reg        burst_first;
   reg  [3:1] pipe_first;
   reg        watch_active;
@@ -589,7 +591,8 @@ module spe_reorder (
       if (watch_start) begin
         watch_active <= 1'b1;
         watch_placed <= 1'b0;
-        watch_blocked <= fifo_count > 5'd1;
+        watch_blocked <= fifo_count > 5'd1 || (hd_valid && !hd_ready) ||
+                         (out_load && pick_readback);
         watch_age <= 4'd2;
       end else if (watch_active) begin
         if (watch_age != 4'd15) begin
