@@ -645,6 +645,14 @@ module viterbo_spe_tb;
   bit     split_release;
   int     lose_first_slot;          // the next command for this slot loses beat 0
 
+  // RELEASE STALL TRIALS
+  int     mark_position = -1;       // beat 0 of this position's burst sets mark_cycle
+  longint mark_cycle = -1;          // cycle of that beat on cp
+  int     stall_after_mark = -1;    // hd_ready is 0 this many cycles after mark_cycle
+  longint hd_low_cycle = -1;        // the one cycle in which hd_ready is 0
+  longint last_readback_cycle = -1; // cycle of the last read-back beat on hd
+  longint last_readback_taken = -1; // cycle of its config read on hc
+
   // OLD-EPOCH FLOOD
   bit     flood_active;             // one beat every cycle, in place of the fabric
   int     flood_epoch;
@@ -792,6 +800,10 @@ module viterbo_spe_tb;
 
   function automatic void start_burst(response_t response);
     burst = response;
+    if (mark_position >= 0 && response.position == mark_position && !response.stale) begin
+      mark_cycle = cycle + 1;
+      if (stall_after_mark >= 0) hd_low_cycle = mark_cycle + stall_after_mark;
+    end
     burst_active = 1;
     burst_sent = 0;
     burst_length = 8;
@@ -1552,6 +1564,8 @@ module viterbo_spe_tb;
         end else begin
           readback_t expected;
           expected = readbacks.pop_front();
+          last_readback_cycle = cycle;
+          last_readback_taken = expected.cycle;
           if (expected.space == 1 && expected.index < 16) register_seen[expected.index] = data;
           if (show_counters && expected.space == 1 && expected.index >= 8)
             $display("register %0d = %0d (expected %0d to %0d)", expected.index, data, expected.low, expected.high);
@@ -1652,7 +1666,7 @@ module viterbo_spe_tb;
       hc_valid = 1'b0;
       hc_data = {random32(), random32(), random32()};
     end
-    hd_ready = !hd_force_low && ready_pattern(hd_mode, hd_percent, hd_count, hd_level);
+    hd_ready = !hd_force_low && ready_pattern(hd_mode, hd_percent, hd_count, hd_level) && cycle + 1 != hd_low_cycle;
     mc_ready = !mc_force_low && ready_pattern(mc_mode, mc_percent, mc_count, mc_level);
     fabric_step();
   end
@@ -2284,7 +2298,103 @@ module viterbo_spe_tb;
     mc_force_low = 0;
     wait_quiet();
     run_streams(3, 6, 30);
+    release_stall_trials();
     finish_test();
+  endtask
+
+  // RELEASE WITH hd_ready LOW IN ITS OWN CYCLE
+  // The interface bounds the first beat of a release to 6 cycles only while
+  // hd_ready stays 1 and no read-back beat goes out, so a release whose own
+  // cycle has hd_ready at 0 is not bound. A one-sector read of volume 1
+  // (RAID 5, 3 members, chunk shift 0) opens a request of 8 positions. The
+  // bursts of positions 1 to 3 are held and then sent back to back from cycle
+  // t, with F = t + 7 the cycle of position 1's beat 7. With readback set, a
+  // config read of register 0 puts its read-back beat on hd in cycle F - 1.
+  // hd_ready is 0 in cycle F + stall alone. Every beat must arrive in order,
+  // and no check of the block may stop the run.
+  task automatic release_stall_trial(ref longint lba, input int stall, input bit readback,
+                                     input longint read_latency);
+    int     base;
+    int     request;
+    longint start;
+    longint commands;
+    longint release_at;
+    longint read_at;
+    $display("release stall trial: hd_ready low in cycle F + %0d, %0s", stall,
+             readback ? "read-back beat in cycle F - 1" : "no read-back beat");
+    base = positions.size();
+    hold_position_low = base + 1;
+    hold_position_high = base + 3;
+    mark_position = base + 1;
+    mark_cycle = -1;
+    stall_after_mark = 7 + stall;
+    commands = mc_commands;
+    host_read(1, lba, 1);
+    lba += 64;
+    start = cycle;
+    while (!(mc_commands >= commands + 8 && cycle - last_mc_cycle > 40 && hc_queue.size() == 0) &&
+           cycle - start < 2000) tick();
+    if (positions.size() != base + 8 || mc_commands != commands + 8) begin
+      fail($sformatf("release stall trial: %0d positions and %0d member commands, expected 8 of each",
+                     positions.size() - base, mc_commands - commands));
+      finish_run();
+    end
+    request = positions[base].request;
+    if (positions[base].done_cycle < 0 || positions[base + 1].done_cycle >= 0)
+      fail("release stall trial: position 0 not answered or position 1 not held");
+    // From 1 ns after a falling edge, a change takes effect at the next falling
+    // edge: a released burst's beat 0 is on cp two cycles later, and a config
+    // read is taken on hc two cycles later.
+    @(negedge clk_core);
+    #1;
+    release_at = cycle + 1 + ((readback && read_latency > 6) ? read_latency - 6 : 0);
+    read_at = release_at + 6 - read_latency;
+    while (cycle <= release_at + 2) begin
+      if (cycle == release_at) hold_position_high = -1;
+      if (readback && cycle == read_at) config_read(1, 0);
+      @(negedge clk_core);
+      #1;
+    end
+    wait_quiet(50);
+    if (mark_cycle != release_at + 2)
+      fail($sformatf("release stall trial: position 1's beat 0 in cycle %0d, planned %0d", mark_cycle,
+                     release_at + 2));
+    if (readback && last_readback_cycle != mark_cycle + 6)
+      fail($sformatf("release stall trial: read-back beat in cycle F %0d, planned F - 1",
+                     last_readback_cycle - mark_cycle - 7));
+    if (requests[request].state != REQ_DONE || requests[request].beats != 64)
+      fail($sformatf("release stall trial: request of LBA %0d ended in state %0d with %0d beats",
+                     requests[request].start_lba, requests[request].state, requests[request].beats));
+    mark_position = -1;
+    stall_after_mark = -1;
+    hd_low_cycle = -1;
+  endtask
+
+  task automatic release_stall_trials();
+    longint lba;
+    longint read_latency;
+    wait_quiet();
+    hd_mode = 0;
+    mc_mode = 0;
+    hc_gap_percent = 0;
+    burst_idle_percent = 0;
+    latency_low = 2;
+    latency_high = 2;
+    reorder_window = 0;
+    write_epoch(epoch % 15 + 1);
+    config_write(1, 0, 0);
+    config_write(1, 2, 0);
+    config_write(1, 3, 1);
+    write_volume(1, make_volume(0, 3, 0, 0, 1000));
+    wait_quiet(50);
+    config_read(1, 0);
+    wait_quiet(50);
+    read_latency = last_readback_cycle - last_readback_taken;
+    lba = 64;
+    for (int stall = 8; stall <= 24; stall++) release_stall_trial(lba, stall, 1, read_latency);
+    for (int stall = 8; stall <= 24; stall++) release_stall_trial(lba, stall, 0, read_latency);
+    $display("release stall trials: 34 requests of 8 positions, hd_ready low once from F + 8 to F + 24, read-back beat %0d cycles after its config read",
+             read_latency);
   endtask
 
   // SLOT STATES
