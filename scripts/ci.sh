@@ -30,6 +30,8 @@ step tools make -s tools-present
 # FUNCTION
 step model make model-test
 step function make function
+step release-stall make release-stall
+step release-stall-bad-input make release-stall-fails
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make ci-flow
