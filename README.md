@@ -185,6 +185,17 @@ Closed:
   and group and an early power estimate (0.13% under the sign-off on the
   compact's final database, 1.1% on lp-04's clock tree stage) support the
   work.
+- The release latency check in `spe_reorder` skips a release when, in its
+  own decision cycle or in any cycle up to the load of its first beat,
+  `hd_ready` is 0 or a read-back beat is loaded, as the interface's bound
+  says (run release-stall-01). The backpressure run ends with 34 release
+  stall trials, two back-to-back releases each with `hd_ready` low in their
+  own cycle among them, which stopped the run before the mend.
+  `make release-stall` runs them on the RTL of every level at 12 and 24
+  stream entries (six runs), and `make release-stall-fails` shows the check
+  as it was stopping in exactly those trials. The check drives nothing, and
+  the synthesis netlists of rtl/, revision 1 and the stepping are byte for
+  byte those of release 1.4's RTL.
 - `make signoff` runs the levels side by side only as far as the measured
   peaks (16.4 to 19.3 GiB a level, run memory-01) fit in the memory
   available at the start: two on a 47 GB machine.
@@ -197,6 +208,13 @@ Closed:
 
 Open and weaknesses:
 
+- The release latency check follows one release at a time, and takes the
+  first beat that reaches the FIFO after the watch starts. By reasoning, not
+  by a run: a header that was not watched, its error beat from the head
+  timeout and the next request's header, back to back within three cycles,
+  would make the watch follow the earlier header's beat, so a late beat of
+  the watched one could go unseen. The check can miss a late beat there; it
+  does not stop a legal run.
 - **The low-power stepping is not signed off**: its mutant score on revision
   1's bench is 24 of 30 against the 26 needed (`signoff/pending`, run
   signoff-lp-01). Three survivors come with the gates (flush inverted in one
@@ -285,9 +303,12 @@ through global placement and its floorplan check, revision 1's bench on the
 patched RTL, its age_off run failing on the frozen RTL and its branch check
 on a bad report, the stepping's flow through global placement, revision 1's
 bench on its RTL, its proof against revision 1 and the proof's bad inputs,
-the scan shift simulation, the four-state check, the ECO change count and the endpoint classes of the ECO records on their written
-bad inputs, and the sign-off scheduler on its bad inputs. A clean clone
-passed 35 of 35 steps in 16 min 47 s at commit e789fce.
+the release stall runs on every level's RTL and their refusal of the check
+before its mend, the scan shift simulation, the four-state check, the ECO
+change count and the endpoint classes of the ECO records on their written bad
+inputs, and the sign-off scheduler on its bad inputs. A clean clone passed
+35 of 35 steps in 16 min 47 s at commit e789fce, before the two release stall
+steps were added; a clean-clone run with them has not been made yet.
 
 `make signoff` rebuilds all six databases from a clean checkout, one after
 another, and then runs the six levels' sign-off runs and own checks, the
@@ -303,7 +324,7 @@ compact derivative, and `make signoff-eco130` the 130 MHz grade (with the
 base and the 120 MHz database it starts from). Other targets: `make help`
 lists them (`synth`, `final`, `eco`, `eco130`, `compact-final`,
 `meco-final`, `meco-bench`, `lp-final`, `lp-equiv`, `lp-image`,
-`power-table-compact`, `power-estimate`, `views`, `check-views`, `clock-report`,
+`power-table-compact`, `power-estimate`, `release-stall`, `views`, `check-views`, `clock-report`,
 `floorplan-budget`, `layout-image`, `meco-image`, `model` and more).
 
 The project needs the `signoff` command, the four flow tools described in
