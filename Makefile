@@ -30,6 +30,8 @@ help:
 	@echo "function    bench, coverage and mutants, as CI runs them"
 	@echo "early       early constraint check on the CI placement"
 	@echo "model       protocol models and reference model test"
+	@echo "release-stall the backpressure run's release stall trials on every level's RTL at 12 and 24 stream"
+	@echo "            entries (release-stall-fails: the release latency check before its mend refused)"
 	@echo "scan-shift  shift simulation through every scan chain"
 	@echo "xcheck      four-state run: no control output unknown after reset"
 	@echo "ci          everything CI runs"

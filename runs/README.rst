@@ -421,3 +421,14 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - five levels SIGNOFF PASS, the stepping SIGNOFF FAIL on mutants (pending);
        exit 2, 125 min, 26,004 MiB peak
      - `release-1.4 <release-1.4.rst>`_
+   * - release-stall-01
+     - release latency check mended; release stall trials in the backpressure
+       run, on every level's RTL at 12 and 24 stream entries
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - before the mend the trials stopped on the check (F + 14, F + 22); after
+       it every bench run passes; synthesis netlists unchanged
+     - `release-stall-01 <release-stall-01.rst>`_
