@@ -1152,7 +1152,10 @@ counters against the ranges that its own model expects.
        replacement of aged entries, pending entries closed by a volume write
    * - backpressure
      - Random and long ``hd_ready`` and ``mc_ready`` low, config reads behind a
-       stalled hd, an epoch write while a command waits in the mc register
+       stalled hd, an epoch write while a command waits in the mc register,
+       and back-to-back releases with ``hd_ready`` low in one cycle around
+       them, their own release cycles included, with and without a read-back
+       beat just before
    * - faults
      - Wrong epochs, out-of-order beats, bursts for slots not in flight, a
        dropped beat and a silent member ended by the head timeout, recovery of
