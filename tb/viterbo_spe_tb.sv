@@ -2850,6 +2850,213 @@ module viterbo_spe_tb;
     config_write(1, 3, 16);
   endtask
 
+  // Slots 116 to 119 are filled behind a held head slot when the epoch is
+  // written. The flush must leave them idle, so that they are filled and
+  // delivered again in the new epoch. The issuer then stalls on mc with slots 0
+  // and 1 taken, one command in its output register and one behind it, and a
+  // burst for slot 2 with the new epoch must be dropped whole.
+  task automatic slot_reuse_after_flush(ref longint lba);
+    localparam int GROUP_SLOT = 116;
+    longint start = 0;
+    longint count_before = 0;
+    longint count_after = 0;
+    int     base = 0;
+    int     first_request = 0;
+    int     reused = 0;
+    wait_quiet();
+    write_epoch(epoch % 15 + 1);
+    config_write(1, 0, 2);
+    config_write(1, 3, 24);
+    config_write(1, 4, 0);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    enable_volumes(64'h4);
+
+    // filled behind the held head at the epoch write
+    base = positions.size();
+    hold_position_low = base;
+    hold_position_high = base;
+    lba = (lba + 1000) & ~longint'(1);
+    host_read(2, lba, 1);
+    host_read(2, lba + 1, 1);
+    host_read(2, lba + 2, 2);
+    start = cycle;
+    while (!(positions.size() >= base + GROUP_SLOT + 4 && cycle - last_mc_cycle > 200 && ready_responses() == 0 &&
+             !burst_active) && cycle - start < 10000) tick();
+    if (positions.size() < base + GROUP_SLOT + 4) begin
+      fail($sformatf("%0d slot allocations behind the held head, expected at least %0d", positions.size() - base,
+                     GROUP_SLOT + 4));
+      finish_run();
+    end
+    for (int slot = GROUP_SLOT; slot < GROUP_SLOT + 4; slot++)
+      if (positions[base + slot].slot != slot || positions[base + slot].done_cycle < 0)
+        fail($sformatf("position %0d after the flush has slot %0d and is not filled, expected slot %0d filled", slot,
+                       positions[base + slot].slot, slot));
+    write_epoch(epoch % 15 + 1);
+    hold_position_low = -1;
+    hold_position_high = -1;
+
+    // idle slot beside two allocated ones
+    read_register(12, count_before);
+    mc_force_low = 1;
+    base = positions.size();
+    first_request = requests.size();
+    lba += 1000;
+    host_read(2, lba, 1);
+    host_read(2, lba + 1, 1);
+    host_read(2, lba + 2, 2);
+    start = cycle;
+    while (mc_valid !== 1'b1 && cycle - start < 2000) tick();
+    if (mc_valid !== 1'b1) fail("no member command waiting on the stalled mc after the flush");
+    tick(100);
+    inject_burst(2, epoch);
+    read_register(12, count_after);
+    if (count_after - count_before != 8)
+      fail($sformatf("register 12 grew by %0d for a burst to idle slot 2 beside two allocated slots, expected 8",
+                     count_after - count_before));
+    mc_force_low = 0;
+    wait_quiet();
+    for (int id = base; id < positions.size(); id++)
+      if (positions[id].slot >= GROUP_SLOT && positions[id].slot < GROUP_SLOT + 4 && positions[id].delivered) reused++;
+    if (reused != 4) fail($sformatf("%0d of slots %0d to %0d delivered after the flush, expected 4", reused, GROUP_SLOT,
+                                    GROUP_SLOT + 3));
+    for (int index = first_request; index < requests.size(); index++)
+      if (requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d (LBA %0d) not delivered after the flush that followed the filled slots", index,
+                       requests[index].start_lba));
+    $display("slots %0d to %0d filled at the epoch write and delivered again after it, register 12 grew by %0d for the burst to idle slot 2",
+             GROUP_SLOT, GROUP_SLOT + 3, count_after - count_before);
+    config_write(1, 3, 16);
+  endtask
+
+  // Slots 168 to 171 share a clock gate. Their bursts are held until their
+  // request has ended by the timeout, then slot 168 comes back first, which
+  // opens the gate while slot 171 is still retired. Slot 171 must come back by
+  // its own late burst, so all 512 slots can then be in flight at once.
+  task automatic return_beside_retired(ref longint lba);
+    localparam int GROUP_SLOT = 168;
+    longint start = 0;
+    longint errors_before = 0;
+    int     base = 0;
+    int     request = 0;
+    wait_quiet();
+    write_epoch(epoch % 15 + 1);
+    config_write(1, 0, 2);
+    config_write(1, 3, 24);
+    config_write(1, 4, 500);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    enable_volumes(64'h4);
+    base = positions.size();
+    hold_position_low = base + GROUP_SLOT;
+    hold_position_high = base + GROUP_SLOT + 3;
+    errors_before = error_beats;
+    lba = (lba + 1000) & ~longint'(1);
+    host_read(2, lba, 1);
+    host_read(2, lba + 1, 1);
+    host_read(2, lba + 2, 2);
+    start = cycle;
+    while (error_beats == errors_before && cycle - start < 10000) tick();
+    if (error_beats == errors_before || positions.size() < base + GROUP_SLOT + 4) begin
+      fail($sformatf("%0d slot allocations and no timeout with slots %0d to %0d held", positions.size() - base,
+                     GROUP_SLOT, GROUP_SLOT + 3));
+      finish_run();
+    end
+    request = positions[base + GROUP_SLOT].request;
+    if (requests[request].state != REQ_ABORTED)
+      fail($sformatf("request %0d with slots %0d to %0d held not ended by the timeout (state %0d)", request, GROUP_SLOT,
+                     GROUP_SLOT + 3, requests[request].state));
+    for (int slot = GROUP_SLOT; slot < GROUP_SLOT + 4; slot++)
+      if (positions[base + slot].slot != slot || positions[base + slot].done_cycle >= 0)
+        fail($sformatf("position %0d has slot %0d and is filled, expected slot %0d held", slot,
+                       positions[base + slot].slot, slot));
+    tick(50);
+
+    // slot 168 first, the other three after it
+    hold_position_low = base + GROUP_SLOT + 1;
+    start = cycle;
+    while (positions[base + GROUP_SLOT].done_cycle < 0 && cycle - start < 1000) tick();
+    tick(20);
+    hold_position_high = -1;
+    wait_quiet();
+    foreach (requests[index])
+      if (index > request && requests[index].epoch == epoch && requests[index].state != REQ_DONE)
+        fail($sformatf("request %0d (LBA %0d) not delivered while slots %0d to %0d were retired", index,
+                       requests[index].start_lba, GROUP_SLOT, GROUP_SLOT + 3));
+
+    // every slot can still be in flight at once
+    config_write(1, 4, 0);
+    config_write(1, 3, 200);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    hold_all = 1;
+    lba += 5000;
+    for (int read = 0; read < 3; read++) host_read(2, lba + read, 1);
+    start = cycle;
+    while (!(cycle - last_mc_cycle > 300 && cycle - start > 400) && cycle - start < 20000) tick();
+    if (slots_in_flight() != SLOTS)
+      fail($sformatf("%0d slots in flight after slots %0d to %0d came back in turn, expected %0d", slots_in_flight(),
+                     GROUP_SLOT, GROUP_SLOT + 3, SLOTS));
+    $display("slots %0d to %0d retired and back by their late bursts, %0d slots then in flight", GROUP_SLOT,
+             GROUP_SLOT + 3, slots_in_flight());
+
+    // The epoch write drops the held bursts, which is shorter than delivering them.
+    write_epoch(epoch % 15 + 1);
+    hold_all = 0;
+    wait_quiet();
+    config_write(1, 3, 16);
+  endtask
+
+  // mc is held once 363 commands of the new epoch are taken, so slots 0 to 364
+  // or 365 are allocated and slot 367 is idle in a group whose gate has opened.
+  // A burst for slot 367 with the current epoch must be dropped whole.
+  task automatic idle_slot_beside_allocations(ref longint lba);
+    localparam int IDLE_SLOT = 367;
+    localparam int TAKEN = 363;          // the output register and the skid entry take two more
+    longint start = 0;
+    longint count_before = 0;
+    longint count_after = 0;
+    int     base = 0;
+    int     taken = 0;
+    wait_quiet();
+    write_epoch(epoch % 15 + 1);
+    config_write(1, 0, 2);
+    config_write(1, 3, 64);
+    config_write(1, 4, 0);
+    write_volume(2, make_volume(0, 3, 0, 'h30, 4));
+    enable_volumes(64'h4);
+    read_register(12, count_before);
+    hold_all = 1;
+    base = positions.size();
+    lba = (lba + 1000) & ~longint'(1);
+    host_read(2, lba, 1);
+    host_read(2, lba + 1, 1);
+    host_read(2, lba + 2, 2);
+    start = cycle;
+    while (positions.size() < base + TAKEN && cycle - start < 5000) tick();
+    mc_force_low = 1;
+    tick(100);
+    taken = positions.size() - base;
+    if (taken < TAKEN || taken > IDLE_SLOT - 3 || mc_valid !== 1'b1)
+      fail($sformatf("mc held after %0d commands of the new epoch with mc_valid %b, expected %0d or %0d and a command waiting",
+                     taken, mc_valid, TAKEN, TAKEN + 1));
+    for (int id = base; id < positions.size(); id++)
+      if (positions[id].slot != id - base)
+        fail($sformatf("command %0d after the flush has slot %0d, expected slot %0d", id - base, positions[id].slot,
+                       id - base));
+    inject_burst(IDLE_SLOT, epoch);
+    read_register(12, count_after);
+    if (count_after - count_before != 8)
+      fail($sformatf("register 12 grew by %0d for a burst to idle slot %0d with %0d slots allocated, expected 8",
+                     count_after - count_before, IDLE_SLOT, taken + 2));
+    $display("register 12 grew by %0d for a burst to idle slot %0d with mc held after %0d commands",
+             count_after - count_before, IDLE_SLOT, taken);
+
+    // The flush leaves the command in the output register, which then goes out with the old epoch.
+    write_epoch(epoch % 15 + 1);
+    mc_force_low = 0;
+    hold_all = 0;
+    wait_quiet();
+    config_write(1, 3, 16);
+  endtask
+
   // FABRIC FAULTS RUN
   task automatic test_faults();
     longint lba;
@@ -2945,6 +3152,9 @@ module viterbo_spe_tb;
     reissue_after_retire();
     timeout_across_fill();
     returns_during_release(lba);
+    slot_reuse_after_flush(lba);
+    return_beside_retired(lba);
+    idle_slot_beside_allocations(lba);
     finish_test();
   endtask
 
