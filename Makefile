@@ -149,9 +149,8 @@ signoff-level-meco:
 	$(call signoff_run,meco,$(MECO_CONFIG))
 	$(MAKE) signoff-scripts-meco
 
-# The stepping's own checks run whatever the sign-off's verdict, since its
-# mutant score is a listed miss (signoff/pending), and the level then ends
-# with the sign-off's status.
+# The stepping's own checks run whatever the sign-off's verdict, and the level
+# then ends with the sign-off's status.
 signoff-level-lp:
 	@status=0; $(call signoff_run,lp,$(LP_CONFIG)) || status=$$?; \
 	$(MAKE) signoff-scripts-lp && exit $$status
