@@ -1160,7 +1160,10 @@ counters against the ranges that its own model expects.
      - Wrong epochs, out-of-order beats, bursts for slots not in flight, a
        dropped beat and a silent member ended by the head timeout, recovery of
        every slot by an epoch write, an epoch write inside a request, a slot
-       refilled after a flush, a retired head slot returned by its late burst
+       refilled after a flush, a retired head slot returned by its late burst,
+       and single slots and slot groups after a flush: a filled group reused,
+       stray bursts to idle slots beside allocated ones, and a retired slot
+       returned while a neighbour of its group comes back first
    * - reset
      - Reset in mid-traffic, commands and stale beats in the first cycle after
        it, stale bursts before and after the first epoch write

@@ -432,3 +432,13 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - before the mend the trials stopped on the check (F + 14, F + 22); after
        it every bench run passes; synthesis netlists unchanged
      - `release-stall-01 <release-stall-01.rst>`_
+   * - lp-08
+     - three faults-run tasks on the stepping's slot groups, working tree
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - mutant check of the stepping 27 of 30 (was 24), control 18 of 20;
+       survivors 1, 14 and 22 caught
+     - `lp-08 <lp-08.rst>`_

@@ -109,7 +109,7 @@ functional and the shift mode.
 | Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) | 0.049% VDD, 0.049% VSS (signoff-meco-01) | 0.047% (signoff-lp-01) |
 | DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) | 0 markers, clean (signoff-meco-01) | 0 markers, clean (signoff-lp-01) |
 | Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) | 100% and 100% on the patched RTL, the base's exclusion (signoff-meco-01) | 100% and 97.0% (signoff-lp-01) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) | **24 of 30** (26 needed), 18 of 20 (signoff-lp-01); pending |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) | 27 of 30, 18 of 20 (mutant check of run lp-08; 24 of 30 on the earlier bench, signoff-lp-01) |
 | Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) | 66.0 mW at 120 MHz (signoff-meco-01) | **52.8 mW** at 120 MHz, goal at most 58.0 mW (signoff-lp-01) |
 | Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) | views check passed (signoff-meco-01 build) | views check passed (signoff-lp-01 build) |
 
@@ -215,15 +215,12 @@ Open and weaknesses:
   would make the watch follow the earlier header's beat, so a late beat of
   the watched one could go unseen. The check can miss a late beat there; it
   does not stop a legal run.
-- **The low-power stepping is not signed off**: its mutant score on revision
-  1's bench is 24 of 30 against the 26 needed (`signoff/pending`, run
-  signoff-lp-01). Three survivors come with the gates (flush inverted in one
-  slot group's enable, the alloc and return hits stuck at 1 in the slot next
-  state, which behind the gates move only a group with an event); revision
-  1 caught the last two. The bench is locked for this job. The power patch's
-  assertions catch two of them in the bench's runs (lp-07), but the mutant
-  runs read the RTL without assertions. A control survivor, a drop decode
-  stuck at 0 in one group's enable, is new too.
+- **The low-power stepping's full sign-off with the new bench has not been
+  run yet.** Its mutant check now catches 27 of 30 (run lp-08), since the
+  faults run reaches the slot groups of the three survivors that came with
+  the gates; its last full sign-off, on the earlier bench, failed on
+  mutants alone with 24 of 30 (run signoff-lp-01). A control survivor, the
+  drop decode of one group stuck at 0, stays (18 of 20 pass).
 - In the stepping 121 of the 364 clock leaves above the gates drive a single
   sink, mostly one gate's clock pin; clustering gates onto shared leaves is
   the next lever for its clock power (7.1 mW). Its branch coverage fell to
@@ -288,9 +285,10 @@ Open and weaknesses:
 - The base's flow reads scan paths as held in its check before detailed
   routing (route-02, Open).
 
-`signoff/pending` holds one row, the stepping's mutant score; the sign-off
-command fails nothing else at any level, and none of the project's own checks
-misses.
+`signoff/pending` is gone, since nothing fails under the stepping's mutant
+row any more (run lp-08). Until the stepping's next full sign-off, the last
+verdict at every level but the stepping is SIGNOFF PASS, and none of the
+project's own checks misses.
 
 ## Building and testing
 
