@@ -16,10 +16,10 @@ on one group or one slot of the unrolled next-state loop in ``spe_staging``:
 Revision 1, without the gates, caught 14 and 22 because every slot took the
 wrong next state every cycle. Behind the gates a test must open the group's
 gate while that one slot is in the state that the mutant changes. The bench
-is no longer locked (run release-stall-01 added to it too), so three tasks were added
-to the end of the faults run, ahead of its final checks. Each uses volume 2
-(RAID 5, three members, chunk shift 0) after an epoch write, when the free
-list hands out slots 0, 1, 2 and so on.
+is no longer locked (run release-stall-01 added to it too), so three tasks
+were added to the end of the faults run, ahead of its final checks. Each uses
+volume 2 (RAID 5, three members, chunk shift 0) after an epoch write, when the
+free list hands out slots 0, 1, 2 and so on.
 
 .. list-table::
    :header-rows: 1
