@@ -442,3 +442,14 @@ flow scales capacitance and reads Liberty as the sign-off does.
      - mutant check of the stepping 27 of 30 (was 24), control 18 of 20;
        survivors 1, 14 and 22 caught
      - `lp-08 <lp-08.rst>`_
+   * - release-1.5
+     - make signoff --release, one call, clean checkout of 76e3840
+     - every level met
+     - 0
+     - every level met
+     - not applicable
+     - 0 DRC, LVS clean at every level
+     - five levels SIGNOFF PASS on the mended RTL and bench, the stepping
+       SIGNOFF FAIL on mutants (pending); databases as release 1.4; exit 2,
+       122 min, 26,627 MiB peak
+     - `release-1.5 <release-1.5.rst>`_

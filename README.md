@@ -26,6 +26,18 @@ SRAMs are pale green and labelled; standard cells are coloured by unit
 
 ## Releases
 
+Release 1.5 is commit `76e3840`. It mends the release latency check in
+`spe_reorder`, which the backpressure run's new release stall trials stopped
+before the mend (run release-stall-01), and corrects the interface document.
+`make signoff SIGNOFF_FLAGS=--release`, run once as one call on a clean
+checkout with an empty build folder and an empty HOME, signed off the five
+earlier levels again on the mended RTL and bench (**SIGNOFF PASS**, records
+within 2%), rebuilt all six synthesis netlists, DEF and GDS byte for byte as
+in release 1.4, passed every own check of the six levels, and ran two levels
+side by side in 121 min 55 s with a peak of 26,627 MiB. It ended with **exit
+2**, because the stepping's sign-off failed on its mutant score (24 of 30),
+which was still a pending row then (run release-1.5).
+
 Release 1.4 is commit `e789fce`. It adds the low-power stepping,
 `viterbo_spe_compact_lp`. `make signoff SIGNOFF_FLAGS=--release`, run once as
 one call on a clean checkout with an empty build folder and an empty HOME
