@@ -10,7 +10,9 @@ one after another, then found 43,922 MiB free after its 3 GiB reserve and ran
 two levels side by side at 4 threads each. It took 121 min 55 s (7,315 s),
 peaked at 26,627 MiB over its processes (``scripts/peak_memory.py`` around
 the whole call) and ended with **exit 2**, because the low-power stepping's
-sign-off failed on its listed mutant score.
+sign-off failed on its listed mutant score. The commit's own ``.ci/run`` on a
+clean clone passed 37 of 37 steps in 18 min 55 s, beside the next release
+run.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,8 @@ Release 1.5 is commit `76e3840`. It mends the release latency check in
 `spe_reorder`, which the backpressure run's new release stall trials stopped
 before the mend (run release-stall-01), and corrects the interface document.
 `make signoff SIGNOFF_FLAGS=--release`, run once as one call on a clean
-checkout with an empty build folder and an empty HOME, signed off the five
+checkout with an empty build folder and an empty HOME (its own CI passed 37
+of 37 steps), signed off the five
 earlier levels again on the mended RTL and bench (**SIGNOFF PASS**, records
 within 2%), rebuilt all six synthesis netlists, DEF and GDS byte for byte as
 in release 1.4, passed every own check of the six levels, and ran two levels
@@ -317,8 +318,8 @@ the release stall runs on every level's RTL and their refusal of the check
 before its mend, the scan shift simulation, the four-state check, the ECO
 change count and the endpoint classes of the ECO records on their written bad
 inputs, and the sign-off scheduler on its bad inputs. A clean clone passed
-35 of 35 steps in 16 min 47 s at commit e789fce, before the two release stall
-steps were added; a clean-clone run with them has not been made yet.
+37 of 37 steps in 18 min 55 s at commit 76e3840, with a release run beside
+it.
 
 `make signoff` rebuilds all six databases from a clean checkout, one after
 another, and then runs the six levels' sign-off runs and own checks, the
