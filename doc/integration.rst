@@ -578,9 +578,9 @@ What differs:
   block idles was not measured; the new gates then stay closed, so it falls
   by at least the clock power of the 2,238 flops behind them.
 
-With the faults run's slot-group tasks the mutant check catches 27 of 30
-(run lp-08). The last full sign-off, on the earlier bench, failed on mutants
-alone at 24 of 30 (run signoff-lp-01).
+The level is signed off with the faults run's slot-group tasks: mutants 27 of
+30 and 18 of 20 in control logic, every other check passing (run
+release-1.6).
 
 Rebuilding
 ----------

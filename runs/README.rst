@@ -453,3 +453,13 @@ flow scales capacitance and reads Liberty as the sign-off does.
        SIGNOFF FAIL on mutants (pending); databases as release 1.4; exit 2,
        122 min, 26,627 MiB peak
      - `release-1.5 <release-1.5.rst>`_
+   * - release-1.6
+     - make signoff --release, one call, clean checkout of e750e19
+     - every level met
+     - 0
+     - every level met
+     - not applicable
+     - 0 DRC, LVS clean at every level
+     - six levels SIGNOFF PASS, the stepping's mutants 27 of 30; databases as
+       release 1.5; exit 0, 126 min, 25,778 MiB peak
+     - `release-1.6 <release-1.6.rst>`_

@@ -26,6 +26,17 @@ SRAMs are pale green and labelled; standard cells are coloured by unit
 
 ## Releases
 
+Release 1.6 is commit `e750e19`. It adds three faults-run tasks that reach
+the low-power stepping's slot groups (run lp-08), and with them the stepping
+is signed off. `make signoff SIGNOFF_FLAGS=--release`, run once as one call on
+a clean checkout with an empty build folder and an empty HOME, gave
+**SIGNOFF PASS** at all six levels with their records within 2%, the
+stepping's mutants at 27 of 30, rebuilt every database byte for byte as in
+release 1.5, passed every own check and ended with **exit 0**. It ran two
+levels side by side in 126 min 4 s with a peak of 25,778 MiB (run
+release-1.6). A clean clone of 4fee2fe, with the same sources, passed 37 of 37
+CI steps.
+
 Release 1.5 is commit `76e3840`. It mends the release latency check in
 `spe_reorder`, which the backpressure run's new release stall trials stopped
 before the mend (run release-stall-01), and corrects the interface document.
@@ -104,7 +115,11 @@ signoff-compact-03, the layout of run compact-08), and its revision 1 from a
 clean checkout of commit `4a1cf6e` with the patched RTL of `eco/meco/`
 (run signoff-meco-01), and its low-power stepping from a clean checkout of
 commit `43e520b` with revision 1's RTL and the power patch of `eco/lp/` (run
-signoff-lp-01). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
+signoff-lp-01). Since then the RTL changed only in the release latency
+assertion (commit 5d8e558), which synthesis drops, and the bench gained the
+release stall trials and the slot-group tasks: runs release-1.5 and
+release-1.6 signed every level off again on them, with every database and
+figure unchanged. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 3% setup uncertainty, hold at the fast corner (1.32 V, -40 C), in the
 functional and the shift mode.
 
@@ -122,7 +137,7 @@ functional and the shift mode.
 | Static IR drop | 3% per rail | 0.072% VDD, 0.068% VSS (signoff-03) | 0.075% VDD, 0.071% VSS | 0.082% VDD, 0.077% VSS | 0.049% VDD, 0.049% VSS (signoff-compact-03) | 0.049% VDD, 0.049% VSS (signoff-meco-01) | 0.047% (signoff-lp-01) |
 | DRC, LVS | clean | 0 markers, clean (signoff-03) | 0 markers, clean | 0 markers, clean | 0 markers, clean (signoff-compact-03) | 0 markers, clean (signoff-meco-01) | 0 markers, clean (signoff-lp-01) |
 | Coverage | 90% lines and branches | 100% and 100%, 2 points excluded with reason (signoff-03) | 100% and 99.8%: this configuration has no exclusion (signoff-eco-01) | 100% and 100%, the base's exclusion (signoff-eco130-01) | 100% and 100%, the base's exclusion (signoff-compact-03) | 100% and 100% on the patched RTL, the base's exclusion (signoff-meco-01) | 100% and 97.0% (signoff-lp-01) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) | 27 of 30, 18 of 20 (mutant check of run lp-08; 24 of 30 on the earlier bench, signoff-lp-01) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (signoff-03) | 27 of 30, 19 of 20 (signoff-eco-01) | 27 of 30, 19 of 20 (signoff-eco130-01) | 27 of 30, 19 of 20 (signoff-compact-03) | 27 of 30, 19 of 20 on the patched RTL (signoff-meco-01) | 27 of 30, 18 of 20 (release-1.6; 24 of 30 on the earlier bench, signoff-lp-01) |
 | Power on the workload | | 63.2 mW (signoff-03) | 65.9 mW at 120 MHz | 71.4 mW at 130 MHz | 66.0 mW at 120 MHz (signoff-compact-03) | 66.0 mW at 120 MHz (signoff-meco-01) | **52.8 mW** at 120 MHz, goal at most 58.0 mW (signoff-lp-01) |
 | Hand-off views | built and checked | views check passed (signoff-03 build) | views check passed (signoff-eco-01 build) | views check passed (signoff-eco130-01 build) | views check passed, Liberty hold within 10 ps of the database at every corner (signoff-compact-03 build) | views check passed (signoff-meco-01 build) | views check passed (signoff-lp-01 build) |
 
@@ -134,7 +149,9 @@ Closed:
   and integration notes for all four databases (`doc/`).
 - Reference model and Murphi models (`model/`, `make model`).
 - RTL, frozen at commit `9bccee8` after the CR-1 fix (`rtl/`),
-  `STREAM_ENTRIES` = 12. CR-2 corrected the interface and the bench.
+  `STREAM_ENTRIES` = 12. CR-2 corrected the interface and the bench. The
+  release latency assertion was mended after that (commit 5d8e558), with
+  the synthesis netlists unchanged.
 - Constraints, synthesis, floorplan on the frozen outline, power grid, scan,
   placement, clock tree, routing and GDS (`constraints/`, `flow/`, `tools/`).
   The flow times as the sign-off does, within 30 ps at the base's worst path
@@ -193,7 +210,9 @@ Closed:
   own layout stages over the compact's scripts give each gate one cell below
   it and measure gated against ungated arrivals before hold repair. The
   sign-off gives 52.83 mW (the compact 65.99 mW), setup +0.370 ns, hold
-  +0.041 ns, and passes every check but mutants; the own checks (floorplan,
+  +0.041 ns, and with the faults run's slot-group tasks (run lp-08) every
+  check passes, mutants 27 of 30 (SIGNOFF PASS, run release-1.6); the own
+  checks (floorplan,
   clock report, scan shift, views, proof) pass. A power table by class, unit
   and group and an early power estimate (0.13% under the sign-off on the
   compact's final database, 1.1% on lp-04's clock tree stage) support the
@@ -228,12 +247,9 @@ Open and weaknesses:
   would make the watch follow the earlier header's beat, so a late beat of
   the watched one could go unseen. The check can miss a late beat there; it
   does not stop a legal run.
-- **The low-power stepping's full sign-off with the new bench has not been
-  run yet.** Its mutant check now catches 27 of 30 (run lp-08), since the
-  faults run reaches the slot groups of the three survivors that came with
-  the gates; its last full sign-off, on the earlier bench, failed on
-  mutants alone with 24 of 30 (run signoff-lp-01). A control survivor, the
-  drop decode of one group stuck at 0, stays (18 of 20 pass).
+- The stepping keeps a control survivor that came with its gates, the drop
+  decode of one group stuck at 0 (18 of 20 in control logic pass, run
+  release-1.6).
 - In the stepping 121 of the 364 clock leaves above the gates drive a single
   sink, mostly one gate's clock pin; clustering gates onto shared leaves is
   the next lever for its clock power (7.1 mW). Its branch coverage fell to
@@ -298,10 +314,8 @@ Open and weaknesses:
 - The base's flow reads scan paths as held in its check before detailed
   routing (route-02, Open).
 
-`signoff/pending` is gone, since nothing fails under the stepping's mutant
-row any more (run lp-08). Until the stepping's next full sign-off, the last
-verdict at every level but the stepping is SIGNOFF PASS, and none of the
-project's own checks misses.
+There is no pending row: the sign-off command gives SIGNOFF PASS at all six
+levels (run release-1.6), and none of the project's own checks misses.
 
 ## Building and testing
 
@@ -355,7 +369,7 @@ Verilator, OpenROAD, KLayout, Python 3 and, for `make model`, Debian's
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final stage; the compact derivative's floorplan, regions, placement and spare cells in `flow/compact/`; hand-off view scripts in `flow/views/`; the low-power stepping's clock tree stage in `flow/lp/` |
 | `eco/` | the timing ECO round and its settings per level; revision 1's RTL and testbench patches, gate-level patch and metal-only stage in `eco/meco/`; the low-power stepping's power patch in `eco/lp/` |
 | `tools/` | tool-specific make includes, synthesis script, versions |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `scripts/` | CI driver, the project's own checks (floorplan, clock, scan shift, ECO change count, views), floorplan budget and congestion map, layout picture |
 | `runs/` | table of runs and their records |
 | `tests/cases/` | inputs written for the project's own checks |
