@@ -15,7 +15,8 @@ its revision in register 7, on six spare cells and five new masks (Metal1 to
 Metal3, Via1, Via2). Its low-power stepping, `viterbo_spe_compact_lp`, has
 revision 1's function and puts 2,238 flops that hold most cycles behind 182
 new clock gates, for 52.8 mW on the sustained workload at 120 MHz against the
-compact's 66.0 mW (goal: at most 58.0 mW).
+compact's 66.0 mW (goal: at most 58.0 mW). All six levels are signed off
+(release 1.6).
 
 ![Layout of the 130 MHz database: eight staging banks in two columns at the top left, the volume table below them, the free list, stripe table and reorder SRAM on the right, and the logic band along the south edge coloured by unit](doc/layout.png)
 
@@ -42,13 +43,13 @@ Release 1.5 is commit `76e3840`. It mends the release latency check in
 before the mend (run release-stall-01), and corrects the interface document.
 `make signoff SIGNOFF_FLAGS=--release`, run once as one call on a clean
 checkout with an empty build folder and an empty HOME (its own CI passed 37
-of 37 steps), signed off the five
-earlier levels again on the mended RTL and bench (**SIGNOFF PASS**, records
-within 2%), rebuilt all six synthesis netlists, DEF and GDS byte for byte as
-in release 1.4, passed every own check of the six levels, and ran two levels
-side by side in 121 min 55 s with a peak of 26,627 MiB. It ended with **exit
-2**, because the stepping's sign-off failed on its mutant score (24 of 30),
-which was still a pending row then (run release-1.5).
+of 37 steps), signed off the five earlier levels again on the mended RTL and
+bench (**SIGNOFF PASS**, records within 2%), rebuilt all six synthesis
+netlists, DEF and GDS byte for byte as in release 1.4, passed every own check
+of the six levels, and ran two levels side by side in 121 min 55 s with a
+peak of 26,627 MiB. It ended with **exit 2**, because the stepping's sign-off
+failed on its mutant score (24 of 30), which was still a pending row then
+(run release-1.5).
 
 Release 1.4 is commit `e789fce`. It adds the low-power stepping,
 `viterbo_spe_compact_lp`. `make signoff SIGNOFF_FLAGS=--release`, run once as
@@ -199,21 +200,21 @@ Closed:
   against the change list, the spare report, the paths through the spares
   and the views, each with its bad inputs refused.
 - The low-power stepping `viterbo_spe_compact_lp` (`eco/lp/`, `flow/lp/`,
-  runs lp-01 to lp-07 and signoff-lp-01): a power patch over revision 1's RTL
+  runs lp-01 to lp-08, signoff-lp-01 and release-1.6): a power patch over revision 1's RTL
   puts slot state (128 gates of four slots), the front end's input buffer,
   command, configuration, volume, counter and read-back registers (54 gates)
   behind instances of the project's clock gate with `scan_en` as test
   enable. The stepping's synthesis netlist is proved equal to revision 1's
   register by register with the new gates read as enables (`make lp-equiv`,
   27,994 points, with a refused bad patch that drops flush), on a gate model
-  proved once. Revision 1's locked bench passes on its RTL and netlists. Its
+  proved once. Revision 1's bench passes on its RTL and netlists. Its
   own layout stages over the compact's scripts give each gate one cell below
   it and measure gated against ungated arrivals before hold repair. The
   sign-off gives 52.83 mW (the compact 65.99 mW), setup +0.370 ns, hold
   +0.041 ns, and with the faults run's slot-group tasks (run lp-08) every
   check passes, mutants 27 of 30 (SIGNOFF PASS, run release-1.6); the own
-  checks (floorplan,
-  clock report, scan shift, views, proof) pass. A power table by class, unit
+  checks (floorplan, clock report, scan shift, views, proof) pass. A power
+  table by class, unit
   and group and an early power estimate (0.13% under the sign-off on the
   compact's final database, 1.1% on lp-04's clock tree stage) support the
   work.
