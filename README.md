@@ -333,8 +333,8 @@ the release stall runs on every level's RTL and their refusal of the check
 before its mend, the scan shift simulation, the four-state check, the ECO
 change count and the endpoint classes of the ECO records on their written bad
 inputs, and the sign-off scheduler on its bad inputs. A clean clone passed
-37 of 37 steps in 18 min 55 s at commit 76e3840, with a release run beside
-it.
+37 of 37 steps in 18 min 30 s at commit 34db812 (and in 18 min 55 s at
+76e3840, with a release run beside it).
 
 `make signoff` rebuilds all six databases from a clean checkout, one after
 another, and then runs the six levels' sign-off runs and own checks, the
